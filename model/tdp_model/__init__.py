@@ -1,0 +1,1 @@
+"""Dunleer-TDP reference model"""
