@@ -97,7 +97,10 @@ to the PC's COLL counter.
 Commands during reset and lane test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-`cmd_ready` is low during a core reset and while the lane test runs. A write command sent while the
+`rst_core_n` must be held low for at least 16 `ck_core` cycles and `rst_ring_n` for at least 4
+`ck_ring` cycles. `cmd_ready` and `phy_wr_ready` are low within 6 `ck_core` cycles of `rst_core_n`
+falling. Every register reads 0 after reset except ID. `cmd_ready` is low during a core reset and
+while the lane test runs. A write command sent while the
 lane test runs is ignored, but it still takes its command number and its entry is retired, so that
 its beat, if the PHY sends one, is discarded. Beats that belong to commands sent before or during a
 core reset must not be sent after it: the PHY drops them. The core reset clears every entry.
@@ -122,7 +125,9 @@ A request whose node equals `ring_node_id` is taken when the node is idle; its s
 The answer, with the request's address, leaves in the first free slot (a cycle whose incoming frame
 is not valid or is taken) once the access is done. Reads have no side effects.
 
-While the core is in reset, the node answers every request with kind 3 and does no access. A ring reset alone abandons the frame in progress: the core
+While the core is in reset, the node answers every request with kind 3 and does no access; an
+access already in flight when the core reset starts is answered with kind 3 too. During a ring reset
+`ring_out_valid` is low and incoming frames are lost. A ring reset alone abandons the frame in progress: the core
 side completes the access in flight and its answer is dropped. The node takes no new request until
 that access has finished, and the first request after a ring reset is served normally.
 
@@ -141,7 +146,7 @@ addr     name          acc   contents
 0x00     ID            RO    0x54445001
 0x01     CONTROL       RW    bit 0: write 1 to start a lane test; reads 1 while it runs
 0x02     ALIGN         RW    align of SID k in bits [2k+1:2k], 0 after reset; a field written as 3 keeps its value
-0x03     IGNORED       RO    commands ignored while `cmd_ready` was low, 16 bits, saturating
+0x03     IGNORED       RO    commands ignored while `cmd_ready` was low, each one counted, 16 bits, saturating
 0x04     LOG_STATUS    RO    [7:0] entries held, [15:8] sequence number of the head (0 when empty), [16] full
 0x05     LOG_HEAD      RO    the oldest entry, 0 when the log is empty
 0x06     LOG_POP       WO    write the head's sequence number in [7:0] to remove the head
@@ -193,7 +198,8 @@ bits and sends four patterns, each for 4 slots on every PC: all ones, all zeros,
 all 306 write lanes of each PC, and the far die returns the same pattern on all 306 read lanes (the
 far die generates it from its own copy of the sequence, so a write-lane fault does not reach the read
 lanes). A read lane that differs sets its sticky fail bit. A pattern is held on the write lanes for
-8 cycles and captured in the last 4 of them.
+8 cycles and captured in the last 4 of them. Lane-test captures raise no `phy_rd_valid` or `err_*`.
+The test takes a few thousand cycles; wait for `cmd_ready`.
 
 The test then builds the read repair selects of every group from its 34 fail bits: no failing lane,
 select 0; one failing lane (code or parity) and a good spare, select names it; more than one, or one

@@ -1,0 +1,166 @@
+Dunleer-TDP design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its
+budgets. Each row below is a fault that the review showed with a failing case, with the fix now in
+the design, or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - An underrun sent a poison word with two inverted check bits. One more bit error on the way
+       back turned its syndrome into a data column, so stale data came back corrected and without
+       poison.
+     - serious
+     - The poison code word inverts check bits 0 to 6. Its syndrome has weight 7, and any one more
+       error gives an even, nonzero syndrome that reads as uncorrectable. Underruns and
+       collisions send it, and it is the reset value of T.
+     - model test in model/tests/ over all 72 single-bit errors on poison words of several data
+       values, and bench run review (underrun, then a single-lane error on the read-back)
+   * - DR2
+     - Writes to SIDs of different aligns reached their slots out of command order, so a FIFO pop
+       sent one command's data in another's slot. A double-booked slot or an underrun left an
+       entry over and shifted every later write by one command.
+     - serious
+     - The n-th write command and the n-th beat own entry n mod 128, and each pop carries its
+       entry number. Underruns, collisions and drops retire the entry, and a late beat for a
+       retired entry is discarded.
+     - bench run review (mixed aligns, a double-booked write slot, a beat after its slot), which
+       checks every later write at the far die
+   * - DR3
+     - Reads to SIDs of different aligns were captured and returned in slot order, so the PHY
+       took one read's data for another, and errors were logged against the wrong address.
+     - serious
+     - Every read returns exactly 14 cycles after its command through realignment stages of
+       2 - align cycles, so reads leave in command order. Capture to output is 3 to 5 cycles.
+     - bench run review (interleaved SIDs of all three aligns), which checks latency, order and
+       the logged address
+   * - DR4
+     - A write command sent just before a core reset booked a slot after it, and T sent a valid
+       zero word. A read sent in the first cycle after reset, or during a ring-started lane test,
+       fell into the test's pattern window.
+     - serious
+     - `cmd_ready` is low during a core reset and while the lane test runs, and ignored commands
+       are counted. T resets to the poison code word. A ring-started test first lets every booked
+       slot pass.
+     - bench runs core_reset (reset in mid-traffic, a command in the first cycle after) and
+       lanetest (test under traffic, a command in the first cycle after)
+   * - DR5
+     - A ring read of the log head removed the entry, and a ring reset while the answer crossed
+       lost it uncounted. A ring retry after a lost answer removed two entries.
+     - serious
+     - Ring reads have no side effects. The head is removed by writing its sequence number to
+       LOG_POP, so a repeated write removes nothing.
+     - bench run ring_reset (ring reset during a log read, repeated LOG_POP write)
+   * - DR6
+     - The clock's insertion delay at the partitions' output stages, added to clock-to-output,
+       the longest PHY wire and the 410 ps port budget, appeared to exceed the period.
+     - serious as raised, kept as a risk
+     - None now. Port budgets count from the mean clock arrival at the port registers, which
+       leaves about 420 ps for clock-to-output and wire, close to the longest wire's estimate. A
+       port register stage at the spine ends is the fallback.
+     - the top's placed timing of the PHY paths, then flat timing across the hierarchy (not yet
+       run)
+   * - DR7
+     - The field's view obstructed M6 over most of the partition's height, leaving fewer M6
+       tracks than the third owed to the die's cross-quadrant buses.
+     - serious
+     - The field obstructs M1 to M5 only, and every third M6 track is blocked over the whole
+       partition.
+     - scripts/check_floorplan.py (field layers, M6 blockage), and the partition's global-route
+       overflow (not yet run)
+   * - DR8
+     - With both SRAMs of a PC facing one way, the outer SRAM's 521 pins faced the inner one's
+       M1 to M4 obstruction and had too few M6 tracks to escape.
+     - serious
+     - Each PC's two SRAMs face each other across a column of about 20 um that holds the bank
+       mux and the encoders.
+     - scripts/check_floorplan.py (macro orientation), and the partition's global-route
+       overflow (not yet run)
+   * - DR9
+     - A partition width off the 6 um grid put the fields of channels 1 to 3 off the die's TSV
+       grid, and the field with its keep-out spilled into the top's channels.
+     - serious
+     - The partition is 336 um wide and its pitch a multiple of 6 um. The keep-out lies inside
+       the partition, and all eight fields stand on one die grid.
+     - scripts/check_floorplan.py (every site on the die grid, keep-out inside the partition)
+       and tsv/check_tsv_map.py
+   * - DR10
+     - The first outline left far more area than the cells need, so utilization came to about a
+       third instead of 47%.
+     - serious
+     - The height is set from the first synthesis for 47%. The plan derives the smallest outline
+       that the SRAM band allows and the cell area that 47% needs there, and a shortfall at that
+       outline is recorded as a miss.
+     - scripts/check_floorplan.py (utilization at placement)
+   * - DR11
+     - All 16 PCs reported in one cycle and one PC again in the next, and its second event was
+       dropped while the log had room. A group flooding CEs kept the UEs of its PC out of the log.
+     - minor
+     - A UE replaces a pending CE or parity entry, and the plan states the burst that the log
+       takes without a drop.
+     - bench run review (a CE flood with a UE on the same and on another PC)
+
+A second review of the plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 11 27 21
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - S1
+     - With commands to SIDs of mixed aligns, a pop in slot order read one staging bank several
+       cycles running, and the PHY's writes to that bank stalled. Write throughput fell to a
+       third.
+     - serious
+     - fixed
+     - The SRAMs are read in command order at a fixed time (pop in cycle t + 4), and an insertion
+       chain of three stages delays each encoded word by its align before T.
+     - bench run workload (mixed SIDs, write throughput) and bench run review
+   * - S2
+     - After more than 128 writes had missed their beats, a late beat found an entry state that
+       had wrapped and was paired with a later command.
+     - serious
+     - fixed
+     - The partition keeps 16-bit counts of pops and written beats per PC, and entry states
+       follow from them, so every late beat is discarded.
+     - bench run review (more than 128 commands ahead of their beats, later writes checked),
+       model test in model/tests/
+   * - S3
+     - A write command ignored during the lane test took no number, but the PHY still sent its
+       beat, and every later write carried the previous command's data.
+     - serious
+     - fixed
+     - Ignored write commands take their numbers and retire their entries, so their beats are
+       discarded.
+     - bench run lanetest (writes and beats during a ring-started test, later writes checked)
+   * - S4
+     - A ring reset cleared the ring side's address and data while the core side was still using
+       them, so the core completed a different access.
+     - serious
+     - fixed
+     - The core side copies address and data into its own flops when the synchronized request
+       arrives. After a ring reset the ring side starts no request until the old access has
+       finished.
+     - bench run ring_reset (ring reset during a register write, then a request in the first
+       cycle it is taken)
+   * - S5
+     - The top's IR check had no current for the partitions, so it checked the top's 1.5% with
+       only the top's own cells drawing current.
+     - serious
+     - not built yet
+     - The plan states the rule. The top's IR run loads each partition's supply pins with that
+       partition's measured power, including 12 mW of SRAMs.
+     - the top's IR run (not built yet)
