@@ -1,0 +1,85 @@
+# dunleer_tdp scan shift constraints
+# Units are the library's: ps and fF.
+
+# ck_core
+create_clock -name ck_core -period 10000 [get_ports ck_core]
+set_clock_uncertainty -setup 27 [get_clocks ck_core]
+set_clock_uncertainty -hold 8 [get_clocks ck_core]
+
+# ck_ring
+create_clock -name ck_ring -period 10000 [get_ports ck_ring]
+set_clock_uncertainty -setup 27 [get_clocks ck_ring]
+set_clock_uncertainty -hold 8 [get_clocks ck_ring]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging SRAMs inside the partitions have a typical view only, so they get
+# twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells -quiet */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */fakeram7_64x256]
+
+# The field's views carry one die-stack budget at every corner, so they time
+# like a typical view and get the same 10% as the SRAM.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells -quiet */tdp_tsv_field]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */tdp_tsv_field]
+
+# Scan shift: scan_en held high
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode holds internal resets inactive
+set_case_analysis 1 [get_ports scan_mode]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival ck_core]
+set ring_outside [at_mean_arrival ck_ring]
+
+# PHY side
+set phy_inputs [get_ports {phy_wr_valid* phy_wr_data*}]
+set phy_outputs [get_ports {phy_wr_ready* phy_rd_valid* phy_rd_data* phy_rd_poison*}]
+set_input_delay {*}$core_outside -max 410 $phy_inputs
+set_input_delay {*}$core_outside -min 0 $phy_inputs
+set_output_delay {*}$core_outside -max 410 $phy_outputs
+set_output_delay {*}$core_outside -min 0 $phy_outputs
+
+# Command interface
+set cmd_inputs [get_ports {cmd_rd_* cmd_wr_*}]
+set_input_delay {*}$core_outside -max 365 $cmd_inputs
+set_input_delay {*}$core_outside -min 0 $cmd_inputs
+set_output_delay {*}$core_outside -max 365 [get_ports cmd_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports cmd_ready]
+
+# Scan ports
+set_input_delay {*}$core_outside -max 300 [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_frame* ring_node_id*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_frame*}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Asynchronous resets
+# Each reset enters a two-flop synchronizer of the clock it resets, so its path
+# is bounded by one core period and has no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# Ring crossing
+# Requests and acknowledgements cross through two-flop synchronizers, and the
+# address and data are held stable until the acknowledgement, so every path
+# between the two clocks is bounded by one core period and has no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ck_ring] -to [get_clocks ck_core]
+set_false_path -hold -from [get_clocks ck_ring] -to [get_clocks ck_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks ck_ring]
+set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_ring]

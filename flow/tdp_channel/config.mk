@@ -1,0 +1,48 @@
+# tdp_channel layout settings
+
+export DESIGN_NAME = tdp_channel
+export DESIGN_NICKNAME = tdp_channel
+export PLATFORM = asap7
+
+# Platform copy and level
+export ASAP7_USE_VT = RVT LVT
+include $(PLATFORM_DIR)/levels/tdp_channel.mk
+export CORNER = WC
+
+# Netlist and constraints
+export FLOW_DIR = $(PROJECT_ROOT)/flow/tdp_channel
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/tdp_channel/synth/tdp_channel.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tdp_channel.func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(FIELD_DIR)/tdp_tsv_field.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(FIELD_DIR)/tdp_tsv_field_slow.lib
+
+# Floorplan
+# The outline follows from the netlist's cell area (outline.tcl), for this
+# share of the area left after the SRAMs, their halos, the field and its keep-out.
+export PARTITION_WIDTH = 336
+export TARGET_UTILIZATION = 0.47
+export FIELD_INSET = 6
+export FIELD_KEEPOUT = 4
+export SRAM_HALO = 1
+export SRAM_COLUMN = 20
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/levels/tdp_channel.make_tracks.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/write_placed_def.tcl
+export SKIP_REPORT_METRICS = 1
