@@ -33,9 +33,9 @@ module tdp_rd_align
   logic [255:0]     hold1_data;
   logic [3:0]       hold1_flags;
   logic             hold1_valid;
-  logic [255:0]     port_data;
-  logic [3:0]       port_flags;
-  logic             port_valid;
+  logic [255:0]     port_data_n;
+  logic [3:0]       port_flags_n;
+  logic             port_valid_n;
 
   // Correct four words
   for (genvar index = 0; index < WORDS; index++) begin : g_word
@@ -56,25 +56,28 @@ module tdp_rd_align
   assign insert[1] = check_valid && (check_align == 2'd1);
   assign insert[2] = check_valid && (check_align == 2'd0);
 
+  // Hold the port stage inverted
+  // The kit's flops have only an inverted output, so the ports are driven
+  // straight from it, without an inverter in the output budget.
   always_ff @(posedge ck) begin
     if (!rst_n) begin
       hold2_valid <= 1'b0;
       hold1_valid <= 1'b0;
-      port_valid <= 1'b0;
-      port_flags <= '0;
+      port_valid_n <= 1'b1;
+      port_flags_n <= '1;
     end
     else begin
       hold2_valid <= insert[2];
       hold1_valid <= insert[1] || hold2_valid;
-      port_valid <= insert[0] || hold1_valid;
+      port_valid_n <= !(insert[0] || hold1_valid);
       if (insert[0]) begin
-        port_flags <= beat_flags;
+        port_flags_n <= ~beat_flags;
       end
       else if (hold1_valid) begin
-        port_flags <= hold1_flags;
+        port_flags_n <= ~hold1_flags;
       end
       else begin
-        port_flags <= '0;
+        port_flags_n <= '1;
       end
     end
   end
@@ -89,19 +92,19 @@ module tdp_rd_align
   // Keep the last beat on the port while no beat is valid
   always_ff @(posedge ck) begin
     if (insert[0]) begin
-      port_data <= fixed_data;
+      port_data_n <= ~fixed_data;
     end
     else if (hold1_valid) begin
-      port_data <= hold1_data;
+      port_data_n <= ~hold1_data;
     end
   end
 
-  assign phy_rd_valid = port_valid;
-  assign phy_rd_data = port_data;
-  assign phy_rd_poison = port_flags[3];
-  assign err_ce = port_flags[2];
-  assign err_ue = port_flags[1];
-  assign err_par = port_flags[0];
+  assign phy_rd_valid = !port_valid_n;
+  assign phy_rd_data = ~port_data_n;
+  assign phy_rd_poison = !port_flags_n[3];
+  assign err_ce = !port_flags_n[2];
+  assign err_ue = !port_flags_n[1];
+  assign err_par = !port_flags_n[0];
 
   // Beats never meet in the hold stages
   hold1_free: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)

@@ -31,6 +31,7 @@ module tdp_wr_stage
   logic [6:0]         write_entry;
   logic signed [15:0] ahead_count;
   logic               ready;
+  logic               ready_n;
 
   // Pop register
   logic               pop_read;
@@ -88,7 +89,7 @@ module tdp_wr_stage
       write_valid <= 1'b0;
       write_entry <= '0;
       ahead_count <= '0;
-      ready <= 1'b0;
+      ready_n <= 1'b1;
       pop_read <= 1'b0;
       pop_slot <= 1'b0;
       pop_poison <= 1'b0;
@@ -100,7 +101,7 @@ module tdp_wr_stage
       write_valid <= write_valid_next;
       write_entry <= write_entry + 7'(write_retire);
       ahead_count <= ahead_count + 16'(slot_wr_pop) - 16'(write_retire);
-      ready <= ready_next;
+      ready_n <= !ready_next;
       pop_read <= pop_data;
       pop_slot <= pop_slot_next;
       pop_poison <= pop_poison_next;
@@ -112,9 +113,11 @@ module tdp_wr_stage
     end
   end
 
-  // Data registers
+  // Load W0 whenever ready
+  // The data enable comes from the ready register alone, so the port's valid
+  // drives only the valid flag and not the 256 data enables.
   always_ff @(posedge ck) begin
-    if (accept) begin
+    if (ready) begin
       write_data <= phy_wr_data;
     end
   end
@@ -137,6 +140,8 @@ module tdp_wr_stage
   end
 
   assign bank_wdata = write_data;
+  // Hold ready inverted, so the port is driven straight from the flop
+  assign ready = !ready_n;
   assign phy_wr_ready = ready;
 
   // Interface invariants

@@ -16,6 +16,33 @@ name = "shift"
 sdc = ["constraints/tdp_channel.shift.sdc"]
 
 # staging SRAM: the kit ships an empty stub, so the project's model stands in
+# PHY side: the top's 410 ps outside plus up to 300 ps of spine wire to the top's pins
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_ns = [0.0, 0.710]
+output_ns = [0.0, 0.710]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# slot, register, lane-test, error and reset ports meet spine flops of the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan shift at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
