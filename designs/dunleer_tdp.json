@@ -70,7 +70,12 @@
       "+test=lanetest +seed=2",
       "+test=core_reset +seed=3",
       "+test=ring_reset +seed=4",
-      "+test=review +seed=5"
+      "+test=ordering +seed=5",
+      "+test=poison +seed=6",
+      "+test=errlog +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -126,8 +126,9 @@ The answer, with the request's address, leaves in the first free slot (a cycle w
 is not valid or is taken) once the access is done. Reads have no side effects.
 
 While the core is in reset, the node answers every request with kind 3 and does no access; an
-access already in flight when the core reset starts is answered with kind 3 too. During a ring reset
-`ring_out_valid` is low and incoming frames are lost. A ring reset alone abandons the frame in progress: the core
+access already in flight when the core reset starts is answered with kind 3 too. During a ring reset,
+and for a few `ck_ring` cycles after it while the reset passes its synchronizer, the node takes
+no request and every frame goes on unchanged, so the master retries. A ring reset alone abandons the frame in progress: the core
 side completes the access in flight and its answer is dropped. The node takes no new request until
 that access has finished, and the first request after a ring reset is served normally.
 

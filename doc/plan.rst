@@ -399,16 +399,17 @@ reset.
    * - ring
      - The node answers every request with kind 3 and does no access. An access in flight when
        the reset starts is answered with kind 3.
-     - The node's flops reset and `ring_out_valid` is low. The frame in progress is abandoned and
-       the answer of the access in flight is dropped.
+     - The node's flops reset, it takes no request and every frame goes on unchanged. The frame
+       in progress is abandoned and the answer of the access in flight is dropped.
    * - after the reset
      - The lane test runs, then `cmd_ready` rises. A beat can be accepted in the first cycle
        that `phy_wr_ready` is high.
-     - The node takes no request until the core side's busy level is low. The first request
-       after that is served normally.
+     - The node takes no request until the core side's busy level is low, and requests that
+       come earlier go on unchanged and are retried. The first request after that is served
+       normally.
 
 The ring side learns of a core reset from a synchronized copy of it in the `ck_ring` domain. After
-a ring reset it waits two `ck_ring` cycles for its synchronizers to refill before it trusts the
+a ring reset it waits three `ck_ring` cycles for its synchronizers to refill before it trusts the
 busy level.
 
 Scan

@@ -98,7 +98,6 @@ module tdp_lane_test (
             count <= '0;
           end else if (count == DRAIN_CYCLES) begin
             count    <= '0;
-            lt_mode  <= 1'b1;
             lt_clear <= 1'b1;
             state    <= CLEAR;
           end else begin
@@ -106,6 +105,7 @@ module tdp_lane_test (
           end
         end
         CLEAR: begin
+          lt_mode    <= 1'b1;
           lt_pattern <= 2'd0;
           state      <= PATTERN;
         end
