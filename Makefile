@@ -26,7 +26,8 @@ SYNTH_DONT_USE = $(shell sed -n 's/^export DONT_USE_CELLS = //p' $(PLATFORM_DIR)
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 .PHONY: early-tdp_channel picture-tdp_channel report-tdp_channel all platform field synth synth-tdp_channel synth-dunleer_tdp floorplan-tdp_channel \
-	place-tdp_channel check-floorplan test model bench clean FORCE
+	place-tdp_channel cts-tdp_channel grt-tdp_channel route-tdp_channel eco-tdp_channel finish-tdp_channel views-tdp_channel stage-report-tdp_channel \
+	check-floorplan test model bench clean FORCE
 
 all: place-tdp_channel
 
@@ -40,18 +41,22 @@ FIELD_DIR := $(BUILD)/tsv
 FIELD_LEF := $(FIELD_DIR)/tdp_tsv_field.lef
 FIELD_LIBS := $(foreach c,slow typical fast,$(FIELD_DIR)/tdp_tsv_field_$(c).lib)
 field: $(FIELD_LEF)
-$(FIELD_DIR)/inputs.sha: FORCE
-	@$(STAMP) $@ tsv/tsv_map.csv tsv/gen_field_views.py
+# The lane pins stand beside the SRAMs, so the LEF follows the partition's floorplan settings.
+$(FIELD_DIR)/inputs.sha: FORCE | $(PLATFORM_STAMP)
+	@$(STAMP) $@ tsv/tsv_map.csv tsv/gen_field_views.py flow/tdp_channel/config.mk \
+		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 $(FIELD_LEF) $(FIELD_LIBS) &: $(FIELD_DIR)/inputs.sha
-	$(PYTHON) tsv/gen_field_views.py --map tsv/tsv_map.csv --out $(FIELD_DIR)
+	$(PYTHON) tsv/gen_field_views.py --map tsv/tsv_map.csv --out $(FIELD_DIR) \
+		--config flow/tdp_channel/config.mk --sram-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 # Synthesis of the partition
 CHANNEL_DIR := $(BUILD)/tdp_channel
 CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/tdp_channel.v
 synth-tdp_channel: $(CHANNEL_NETLIST)
-$(CHANNEL_DIR)/synth/inputs.sha: FORCE
+# Synthesis reads only the field's timing, so a move of its pins leaves it alone.
+$(CHANNEL_DIR)/synth/inputs.sha: FORCE | $(FIELD_LIBS)
 	@$(STAMP) $@ $(RTL_SOURCES) tools/synth.tcl tools/tools.mk constraints/tdp_channel.func.sdc \
-		$(PLATFORM_STAMP) $(FIELD_DIR)/inputs.sha
+		$(PLATFORM_STAMP) $(FIELD_DIR)/tdp_tsv_field_slow.lib
 $(CHANNEL_NETLIST): $(CHANNEL_DIR)/synth/inputs.sha | $(PLATFORM_STAMP) $(FIELD_LEF)
 	@echo "synthesis: tdp_channel"
 	$(call run_synth,tdp_channel,constraints/tdp_channel.func.sdc,$@,tdp_tsv_field,\
@@ -102,6 +107,78 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(CHANNEL_DIR)/plac
 place-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) check-floorplan
 
+# Partition layout after placement
+# Each stage starts from the database of the one before, and a stamp of the
+# settings and scripts it reads.
+CTS_FILES = $(addprefix flow/tdp_channel/,route.mk pre_cts.tcl post_cts.tcl) \
+	constraints/tdp_channel.layout.sdc constraints/tdp_channel.func.sdc
+$(CHANNEL_DIR)/cts.sha: FORCE
+	@$(STAMP) $@ $(CTS_FILES)
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CHANNEL_DIR)/cts.sha
+	@echo "layout: tdp_channel clock tree"
+	$(ORFS) do-cts
+cts-tdp_channel: $(ORFS_RESULTS)/4_cts.odb
+
+$(CHANNEL_DIR)/grt.sha: FORCE
+	@$(STAMP) $@ flow/tdp_channel/route.mk
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(CHANNEL_DIR)/grt.sha
+	@echo "layout: tdp_channel global route"
+	$(ORFS) do-grt
+grt-tdp_channel: $(ORFS_RESULTS)/5_1_grt.odb
+
+$(ORFS_RESULTS)/5_3_fillcell.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	@echo "layout: tdp_channel detailed route"
+	$(ORFS) do-5_2_route do-5_3_fillcell
+route-tdp_channel: $(ORFS_RESULTS)/5_3_fillcell.odb
+
+# Timing ECO on the routed database, which finish takes as 5_route.odb
+$(CHANNEL_DIR)/eco.sha: FORCE
+	@$(STAMP) $@ flow/tdp_channel/eco.tcl
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(CHANNEL_DIR)/eco.sha
+	@echo "layout: tdp_channel ECO"
+	$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run \
+		> $(CHANNEL_DIR)/eco.log 2>&1 || (tail -20 $(CHANNEL_DIR)/eco.log; exit 1)
+	grep -E "^(worst slack|tns)|RSZ-0051" $(CHANNEL_DIR)/eco.log
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
+eco-tdp_channel: $(ORFS_RESULTS)/5_route.odb
+
+# Timing of a stage at both corners: make stage-report-tdp_channel STAGE=4_cts
+# The final stage is timed on its extracted SPEF, the others on estimates.
+STAGE ?= 4_cts
+stage-report-tdp_channel:
+	$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(STAGE) \
+		REPORT_STAGE=$(STAGE) REPORT_ENDPOINTS=$(abspath $(CHANNEL_DIR))/endpoints_$(STAGE) \
+		$(if $(filter 6_final,$(STAGE)),REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef) \
+		run > $(CHANNEL_DIR)/report_$(STAGE).log 2>&1 || (tail -20 $(CHANNEL_DIR)/report_$(STAGE).log; exit 1)
+	grep -E -A4 "^report_stage|^worst slack|^tns" $(CHANNEL_DIR)/report_$(STAGE).log | grep -v "^--" | head -24
+
+# Final database, DEF and GDS for sign-off
+FINAL_DIR := $(CHANNEL_DIR)/final
+$(FINAL_DIR)/tdp_channel.def $(FINAL_DIR)/tdp_channel.gds &: $(ORFS_RESULTS)/5_route.odb
+	@echo "layout: tdp_channel finish"
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/tdp_channel.def
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/tdp_channel.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/tdp_channel.v
+finish-tdp_channel: $(FINAL_DIR)/tdp_channel.def
+
+# Hand-off views: LEF abstract, Liberty at each corner, netlist and SPEF
+# The top reads them from build/tdp_channel/views.
+VIEWS_DIR := $(abspath $(CHANNEL_DIR)/views)
+VIEW_CORNERS := slow typical fast
+$(CHANNEL_DIR)/views.sha: FORCE
+	@$(STAMP) $@ flow/tdp_channel/write_views.tcl constraints/tdp_channel.views.sdc constraints/tdp_channel.func.sdc
+$(VIEWS_DIR)/tdp_channel.lef: $(FINAL_DIR)/tdp_channel.def $(CHANNEL_DIR)/views.sha
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/write_views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) run > $(CHANNEL_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(CHANNEL_DIR)/views_$$corner.log; exit 1; }; \
+		grep -E "^(worst slack|write_views)" $(CHANNEL_DIR)/views_$$corner.log; \
+	done
+views-tdp_channel: $(VIEWS_DIR)/tdp_channel.lef
+
 # Early sign-off on the placed DEF
 early-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/tdp_channel.toml --early $(ORFS_RESULTS)/3_place.def --out $(CHANNEL_DIR)/early
@@ -142,3 +219,18 @@ report-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 	$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/report_placed.tcl) RUN_LOG_NAME_STEM=3_report run \
 		> $(CHANNEL_DIR)/report_placed.log 2>&1 || (tail -20 $(CHANNEL_DIR)/report_placed.log; exit 1)
 	grep -E "^(worst slack|tns)|overflow|Total" $(CHANNEL_DIR)/report_placed.log | head -20
+
+# Top early sign-off on the synthesized netlist
+early-dunleer_tdp: $(TOP_NETLIST)
+	signoff run signoff/dunleer_tdp.toml --early $(TOP_NETLIST) --out $(TOP_DIR)/early
+
+# Sign-off groups that need only the sources
+ci-signoff-dunleer_tdp: $(FIELD_LEF)
+	signoff run signoff/dunleer_tdp.toml --only lock,design,bench,mutants --out $(BUILD)/ci/dunleer_tdp
+ci-signoff-tdp_channel: $(FIELD_LEF)
+	signoff run signoff/tdp_channel.toml --only lock,design,bench --out $(BUILD)/ci/tdp_channel
+
+# Continuous integration, the README's test command
+ci:
+	$(PYTHON) scripts/run_ci.py
+include tools/equiv.mk
