@@ -1,0 +1,34 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Define the die grid
+#   M9 straps are the bump landing layer and become the top's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# Add spine rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Add M7 over the whole die
+#   These straps land on the partitions' M6 supply pins and on the spine rails.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# Add the M8 and M9 mesh
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 19.8 -pitch 43.2 -offset 10.8
+
+# Connect the layers
+#   V6 cuts need 0.078 um pitch and V8 cuts 0.114 um, wider than the via
+#   generator picks, or the kit's spacing rules fail.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 supply straps to M7
+define_pdn_grid -name partition -macro -cells tdp_channel -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
