@@ -15,16 +15,6 @@ set_clock_uncertainty -hold 8 [get_clocks ck_ring]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The staging SRAMs inside the partitions have a typical view only, so they get
-# twice the cell derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells -quiet */fakeram7_64x256]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */fakeram7_64x256]
-
-# The field's views carry one die-stack budget at every corner, so they time
-# like a typical view and get the same 10% as the SRAM.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells -quiet */tdp_tsv_field]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */tdp_tsv_field]
-
 # Scan held off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
@@ -60,6 +50,10 @@ set_input_delay {*}$core_outside -max 300 [get_ports {scan_en scan_mode scan_in*
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$core_outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# The scan outputs carry shift data only, which this mode never observes; the
+# shift mode times them at its own period.
+set_false_path -to [get_ports scan_out*]
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_frame* ring_node_id*}]
