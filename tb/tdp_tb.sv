@@ -254,6 +254,10 @@ module tdp_tb;
   logic [15:0] gen_pc_mask = '1;
   int gen_ce_interval = 0;
   logic [15:0] gen_ce_mask = '0;
+  bit gen_repair_flips = 1'b0;
+  bit gen_sweep = 1'b0;
+  bit gen_error_mix = 1'b0;
+  int sweep_reads [PCS];
   int write_rotation [PCS];
   bit phy_on = 1'b1;
   int phy_ahead = 16;
@@ -288,6 +292,7 @@ module tdp_tb;
       count_par[pc] = 0;
       count_coll[pc] = 0;
       read_number[pc] = 0;
+      sweep_reads[pc] = 0;
       read_selects[pc] = '0;
       write_selects[pc] = '0;
       write_rotation[pc] = 0;
@@ -478,6 +483,32 @@ module tdp_tb;
     events.push_back(entry);
   endfunction
 
+  function automatic lanes_t named_lanes(selects_t selects);
+    lanes_t lanes = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      int select = int'(selects[6*g +: 6]);
+      if (select >= 1 && select <= 33)
+        lanes[34*g + select - 1] = 1'b1;
+    end
+    return lanes;
+  endfunction
+
+  // One read of the mix: CE, UE, parity lane, code lane (CE and parity) or clean
+  function automatic void add_mixed_error(inout read_t entry);
+    int word = random_below(4);
+    int first = random_below(72);
+    case (random_below(8))
+      0: entry.payload[72*word + first] ^= 1'b1;
+      1: begin
+        entry.payload[72*word + first] ^= 1'b1;
+        entry.payload[72*word + (first + 1 + random_below(71)) % 72] ^= 1'b1;
+      end
+      2: entry.flip[34*random_below(GROUPS) + 32] ^= 1'b1;
+      3: entry.flip[lane_of_code(random_below(288))] ^= 1'b1;
+      default: ;
+    endcase
+  endfunction
+
   // Read command taken in this cycle
   function automatic void take_read(int pc);
     read_t entry = '0;
@@ -494,7 +525,19 @@ module tdp_tb;
     end else begin
       entry.payload = encode_beat(random_beat());
       read_number[pc]++;
-      if (gen_ce_interval > 0 && gen_ce_mask[pc] && read_number[pc] % gen_ce_interval == 0)
+
+      // Flip every lane that a read select names, so that only a correct repair gives a clean word
+      if (gen_repair_flips)
+        entry.flip = named_lanes(read_selects[pc]);
+
+      // Add the sweep's errors, a mixed error or a sparse CE
+      if (gen_sweep) begin
+        for (int w = 0; w < 4; w++)
+          entry.payload[72*w + (sweep_reads[pc] + 18*w) % 72] ^= 1'b1;
+        sweep_reads[pc]++;
+      end else if (gen_error_mix)
+        add_mixed_error(entry);
+      else if (gen_ce_interval > 0 && gen_ce_mask[pc] && read_number[pc] % gen_ce_interval == 0)
         entry.payload[random_below(288)] ^= 1'b1;
     end
     if (!read_slot_free(pc, entry.slot)) begin
@@ -1182,6 +1225,79 @@ module tdp_tb;
     reg_check(pc_address(pc, REG_WSEL + j), word, $sformatf("WSEL%0d of PC %0d", j, pc));
   endtask
 
+  // Repair select of a group for one of two rounds. The second round inverts bits 0 to 4 of the
+  // first, so the two rounds see each of those bits both high and low. Two groups of each PC
+  // instead name lane 31 or the parity lane, or have a value that acts as 0.
+  function automatic int select_value(int pc, int group, bit write, int round);
+    int base = 1 + (pc * 13 + group * 7 + (write ? 11 : 0) + (pc * group) % 5) % 30;
+    if (group == pc % GROUPS)
+      return 32 + round;
+    if (group == (pc + 4) % GROUPS)
+      return round == 0 ? 0 : 34 + (pc * 3 + group) % 30;
+    return round == 0 ? base : base ^ 31;
+  endfunction
+
+  // Write every RSEL and WSEL word of every PC with random fill around the selects and read it back
+  task automatic program_selects(int round);
+    $display("%0t: repair selects of round %0d on every PC", $realtime, round);
+    for (int pc = 0; pc < PCS; pc++)
+      for (int write = 0; write < 2; write++)
+        for (int j = 0; j < 3; j++) begin
+          logic [31:0] word = random32();
+          logic [31:0] stored = '0;
+          for (int i = 0; i < 4 && 4 * j + i < GROUPS; i++) begin
+            int group = 4 * j + i;
+            logic [5:0] value = 6'(select_value(pc, group, write == 1, round));
+            word[8*i +: 6] = value;
+            stored[8*i +: 6] = value;
+            if (write == 1)
+              write_selects[pc][6*group +: 6] = value;
+            else
+              read_selects[pc][6*group +: 6] = value;
+          end
+          reg_write(pc_address(pc, (write == 1 ? REG_WSEL : REG_RSEL) + j), word);
+          reg_check(pc_address(pc, (write == 1 ? REG_WSEL : REG_RSEL) + j), stored,
+                    $sformatf("%s%0d of PC %0d after a write of %08h", write == 1 ? "WSEL" : "RSEL", j, pc, word));
+        end
+  endtask
+
+  // ALIGN from random data: a field written as 3 keeps its value, bits above 7 read 0
+  task automatic write_align_random();
+    logic [31:0] value = random32();
+    logic [7:0] kept;
+    for (int s = 0; s < 4; s++)
+      if (value[2*s +: 2] != 2'd3)
+        align_of[s] = int'(value[2*s +: 2]);
+    for (int s = 0; s < 4; s++)
+      kept[2*s +: 2] = 2'(align_of[s]);
+    reg_write(top_address(REG_ALIGN), value);
+    reg_check(top_address(REG_ALIGN), {24'd0, kept}, $sformatf("ALIGN after a write of %08h", value));
+  endtask
+
+  // Random data to the other registers that take writes
+  task automatic write_registers_random();
+    int pc = random_below(PCS);
+    int kind = random_below(4);
+    logic [31:0] value = random32();
+    reg_write(pc_address(pc, REG_UNREP), value);
+    reg_check(pc_address(pc, REG_UNREP), {23'd0, value[8:0]}, $sformatf("UNREP of PC %0d after a write of %08h", pc, value));
+    value = random32() & ~32'd1;
+    reg_write(top_address(REG_CONTROL), value);
+    reg_check(top_address(REG_CONTROL), 32'd0, $sformatf("CONTROL after a write of %08h", value));
+    reg_write(top_address(REG_ID), random32());
+    reg_check(top_address(REG_ID), 32'h54445001, "ID after a write");
+    reg_write(pc_address(pc, REG_FAIL_PS), random32());
+    reg_check(pc_address(pc, REG_FAIL_PS), 32'd0, $sformatf("FAIL_PS of PC %0d after a write", pc));
+    reg_write(counter_address(pc, kind), random32());
+    case (kind)
+      0: count_ce[pc] = 0;
+      1: count_ue[pc] = 0;
+      2: count_par[pc] = 0;
+      default: count_coll[pc] = 0;
+    endcase
+    reg_check(counter_address(pc, kind), 32'd0, $sformatf("counter %0d of PC %0d after a write", kind, pc));
+  endtask
+
   function automatic lanes_t one_lane(int lane);
     lanes_t lanes = '0;
     lanes[lane] = 1'b1;
@@ -1290,10 +1406,14 @@ module tdp_tb;
     gen_on = 1'b1;
     wait_cycles(100);
     gen_ignore_ready = 1'b1;
+    gen_read_percent = 100;
+    gen_write_percent = 100;
     ignored_expected = 0;
     $display("%0t: lane test from the ring under traffic", $realtime);
     ring_lane_test();
     gen_ignore_ready = 1'b0;
+    gen_read_percent = 70;
+    gen_write_percent = 70;
     wait_cycles(300);
     quiet(40);
     $display("%0t: %0d commands sent during the lane test", $realtime, ignored_expected);
@@ -1322,8 +1442,20 @@ module tdp_tb;
     read_stuck[4] &= ~one_lane(34*0 + 3) & ~one_lane(34*1 + 3) & ~one_lane(34*2 + 3) & ~one_lane(34*3 + 3)
                    & ~one_lane(34*4 + 3) & ~one_lane(34*5 + 3) & ~one_lane(34*6 + 3) & ~one_lane(34*7 + 3)
                    & ~one_lane(34*8 + 3);
-    ignored_expected = 0;
+    // The commands ignored during this test take IGNORED past 16 bits, where it saturates
+    gen_ignore_ready = 1'b1;
+    gen_read_percent = 100;
+    gen_write_percent = 100;
+    gen_on = 1'b1;
     ring_lane_test();
+    gen_ignore_ready = 1'b0;
+    gen_read_percent = 70;
+    gen_write_percent = 70;
+    quiet(40);
+    $display("%0t: %0d commands ignored over both lane tests", $realtime, ignored_expected);
+    if (ignored_expected <= 65535)
+      fail($sformatf("only %0d commands ignored, IGNORED does not saturate", ignored_expected));
+    reg_check(top_address(REG_IGNORED), 32'd65535, "IGNORED after saturation");
     check_repair(1);
     check_repair(4);
     gen_on = 1'b1;
@@ -1378,11 +1510,26 @@ module tdp_tb;
     wait_cycles(20);
     #(period_ns * 0.47);
     rst_core_n = 1'b1;
-    wait_cycles(12);
-    #(period_ns * 0.2);
-    rst_core_n = 1'b0;
-    wait_cycles(12);
-    rst_core_n = 1'b1;
+    wait_cycles(40);
+
+    // Core reset of 17 cycles that starts as the node takes a ring read: the request is still
+    // held when the core leaves reset, and the read must be answered with kind 3
+    fork
+      ring_access(1'b0, top_address(REG_ID), '0, kind, value, abandoned);
+      begin
+        wait (ring_pending);
+        wait (!ring_pending);
+        @(posedge ck_ring);
+        #(ring_period_ns * 0.05);
+        rst_core_n = 1'b0;
+        wait_cycles(18);
+        #(period_ns * 0.4);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (abandoned || kind !== 2'd3)
+      fail($sformatf("read in flight at a core reset answered with kind %0d", kind));
+    reg_check(top_address(REG_ID), 32'h54445001, "ID after a read cut by core reset");
     wait_ready();
     wait_cycles(300);
     quiet(40);
@@ -1739,9 +1886,15 @@ module tdp_tb;
   endtask
 
   task automatic run_random();
+    int fewest;
     start_up();
+
+    // Repair selects of every group of every PC, the round taken from the seed
+    program_selects(seed % 2);
+    gen_repair_flips = 1'b1;
+
     for (int phase = 0; phase < 4; phase++) begin
-      set_align(random_below(3), random_below(3), random_below(3), random_below(3));
+      write_align_random();
       gen_read_percent = 20 + random_below(81);
       gen_write_percent = 20 + random_below(81);
       gen_read_sid_mode = random_below(2);
@@ -1757,8 +1910,48 @@ module tdp_tb;
       wait_cycles(300);
       quiet(40);
     end
+    write_registers_random();
+
+    // Single-bit errors at all 72 positions of every word of every PC
+    set_align(0, 0, 0, 0);
+    gen_read_percent = 100;
+    gen_write_percent = 50;
+    gen_read_sid_mode = 1;
+    gen_write_sid_mode = 1;
+    gen_sweep = 1'b1;
+    gen_on = 1'b1;
+    fewest = 0;
+    for (int waited = 0; waited < 200 && fewest < 72; waited++) begin
+      wait_cycles(1);
+      fewest = sweep_reads[0];
+      for (int pc = 1; pc < PCS; pc++)
+        if (sweep_reads[pc] < fewest)
+          fewest = sweep_reads[pc];
+    end
+    gen_sweep = 1'b0;
+    quiet(40);
+    $display("%0t: error sweep done, at least %0d reads a PC", $realtime, fewest);
+    if (fewest < 72)
+      fail($sformatf("error sweep reached only %0d reads on one PC", fewest));
+
+    // Mix of CE, UE, parity and double booking on every PC, then every counter
+    set_align(0, 1, 2, random_below(3));
+    gen_read_percent = 70;
+    gen_write_percent = 60;
+    gen_read_sid_mode = 0;
+    gen_write_sid_mode = 0;
+    gen_error_mix = 1'b1;
+    phy_ahead = 16;
+    gen_on = 1'b1;
+    wait_cycles(250);
+    quiet(40);
+    gen_error_mix = 1'b0;
+    for (int pc = 0; pc < PCS; pc++)
+      if (count_ce[pc] == 0 || count_ue[pc] == 0 || count_par[pc] == 0 || count_coll[pc] == 0)
+        fail($sformatf("PC %0d: error mix left a counter at 0 (%0d %0d %0d %0d)", pc,
+                       count_ce[pc], count_ue[pc], count_par[pc], count_coll[pc]));
     drain_log(1'b0);
-    check_counters(16'(random32()));
+    check_counters('1);
   endtask
 
   // ------------------------------------------------------------------
