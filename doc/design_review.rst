@@ -62,12 +62,13 @@ the design, or the reason for none, and the test or run that covers it.
    * - DR6
      - The clock's insertion delay at the partitions' output stages, added to clock-to-output,
        the longest PHY wire and the 410 ps port budget, appeared to exceed the period.
-     - serious as raised, kept as a risk
-     - None now. Port budgets count from the mean clock arrival at the port registers, which
-       leaves about 420 ps for clock-to-output and wire, close to the longest wire's estimate. A
-       port register stage at the spine ends is the fallback.
-     - the top's placed timing of the PHY paths, then flat timing across the hierarchy (not yet
-       run)
+     - serious
+     - A port register stage at the spine ends, for all 16 PCs. The top's first placement measured
+       repeated PHY wires at about 0.8 ps/um, and the far channels missed the 410 ps budget by 250
+       to 300 ps. Each path now has the port budget up to the stage and a whole cycle from the
+       stage to the partition. Reads leave the top at t + 15, capture to output is 4 to 6 cycles,
+       and the partition's `phy_wr_ready` became a credit for a push two cycles later.
+     - the top's placed timing of the PHY paths (not yet run with the stage)
    * - DR7
      - The field's view obstructed M6 over most of the partition's height, leaving fewer M6
        tracks than the third owed to the die's cross-quadrant buses.

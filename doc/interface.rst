@@ -58,8 +58,8 @@ s = t + 8 + align(SID), where align is the 2-bit field of the ALIGN register for
 Reads
 ~~~~~
 
-Every taken read returns exactly 14 cycles after its command: `phy_rd_valid` is high in cycle
-t + 14 with `phy_rd_data` and `phy_rd_poison`. Reads therefore leave in command order whatever their
+Every taken read returns exactly 15 cycles after its command: `phy_rd_valid` is high in cycle
+t + 15 with `phy_rd_data` and `phy_rd_poison`. Reads therefore leave in command order whatever their
 SIDs. The far die drives the read lanes of the slot in cycle s. `phy_rd_data` keeps its last value
 while `phy_rd_valid` is low, and `phy_rd_poison` is low then.
 
@@ -70,13 +70,16 @@ Writes
 ~~~~~~
 
 The n-th write command of a PC since reset and the n-th beat accepted on that PC's PHY write port
-belong together and own staging entry n mod 128, whichever comes first. The beat must be accepted no
-later than cycle t + 2 of its command; a beat accepted later may miss its slot. A beat may come up to
-128 beats ahead of its command. The code words of the write are on the write lanes in cycle s.
+belong together and own staging entry n mod 128, whichever comes first. A beat accepted no later
+than cycle t + 2 of its command is always sent in its slot. A beat accepted in cycle t + 3 or later
+always misses it, and is handled as an underrun (below). A beat may come up to 128 beats ahead of
+its command. The code words of the write are on the write lanes in cycle s.
 
-`phy_wr_ready` is high when the write stage is free and fewer than 128 entries hold data not yet
-sent. It is low during a core reset, and for one cycle where a beat waits for a staging bank that a
-slot reads in the same cycle; the sustained rate stays one beat a cycle.
+`phy_wr_ready` is registered. It is high when the partition gave a credit in the previous cycle,
+which it does when its write FIFO and the 128 staging entries have room for every beat that could
+arrive, counting beats already on their way. It is low during a core reset and while 128 entries
+hold data not yet sent. Slot reads that delay the staging writes can hold it low for single cycles,
+but with beats and commands at one a cycle the sustained rate stays one beat a cycle.
 
 A write whose beat is not in the staging SRAM when its data is read (an underrun) sends the poison
 code word in its slot. Its entry is retired and its beat is discarded when it comes. The count of
@@ -90,7 +93,7 @@ Two commands of one PC and direction with different aligns can book the same slo
 write to a SID with align 2 in cycle t and a write to a SID with align 1 in cycle t + 1). The earlier
 command keeps the slot and its data is poisoned: a read returns with `phy_rd_poison` high, a write
 sends its code words with the poison check bits. The later command is dropped: a read gets no beat
-(`phy_rd_valid` stays low in its cycle t + 14); a write sends nothing, its entry is retired and its
+(`phy_rd_valid` stays low in its cycle t + 15); a write sends nothing, its entry is retired and its
 beat discarded. Each such event logs one entry of kind collision for the later command and adds one
 to the PC's COLL counter.
 
@@ -185,7 +188,7 @@ as dropped. A pending entry that moves into the log in a cycle frees its place f
 same cycle. A LOG_POP and a new entry in the same cycle both take effect. Pending entries move into the log
 one a cycle, round-robin over the 16 PCs, so one event per PC in every 16 cycles is never lost
 while the log has room. An entry that finds the log full is dropped and counted. The log holds
-LOG_ENTRIES entries (32). Each entry is given the next 8-bit sequence number. A write to LOG_POP
+LOG_ENTRIES entries (16). Each entry is given the next 8-bit sequence number. A write to LOG_POP
 removes the head only when its value equals the head's sequence number, so a repeated write removes
 nothing.
 
@@ -238,15 +241,15 @@ port               dir  width  use
 =================  ===  =====  ============================================================
 `ck_core`          in   1      core clock
 `rst_n`            in   1      synchronous reset, active low, already synchronized
-`phy_wr_valid`     in   2      as at the top
-`phy_wr_data`      in   512
-`phy_wr_ready`     out  2
-`phy_rd_valid`     out  2
-`phy_rd_data`      out  512
-`phy_rd_poison`    out  2
-`err_ce`           out  2      with `phy_rd_valid`: a word was corrected
-`err_ue`           out  2      with `phy_rd_valid`: a word was uncorrectable
-`err_par`          out  2      with `phy_rd_valid`: a group's parity failed
+`phy_wr_valid`     in   2      push of a write beat, only against a credit (below)
+`phy_wr_data_n`    in   512    write beat, inverted
+`phy_wr_ready`     out  2      credit: permits one push two cycles later
+`phy_rd_valid_n`   out  2      read beat, low when valid
+`phy_rd_data_n`    out  512    read data, inverted
+`phy_rd_poison_n`  out  2      read beat is not usable, low when poisoned
+`err_ce`           out  2      with the read beat: a word was corrected
+`err_ue`           out  2      with the read beat: a word was uncorrectable
+`err_par`          out  2      with the read beat: a group's parity failed
 `slot_wr_pop`      in   2      pop of a staging entry
 `slot_wr_kind`     in   4      0 send data, 1 collision (retire, poison the slot), 2 drop (retire)
 `slot_wr_entry`    in   14     entry number
@@ -267,7 +270,17 @@ port               dir  width  use
 `scan_out`         out  16     low until the chains are stitched
 =================  ===  =====  ============================================================
 
-err_* and `phy_rd_poison` are low while `phy_rd_valid` is low.
+The PHY data, read valid and poison pins carry the complement of the top port's value, because
+the top's port registers drive and take them from the flops' inverted outputs. `err_*` are low and
+`phy_rd_poison_n` is high while `phy_rd_valid_n` is high. `phy_rd_data_n` keeps its last value
+between beats.
+
+The top registers every PHY port once at the spine end. A beat accepted at the top port in cycle a
+is pushed to the partition in cycle a + 1. The top's `phy_wr_ready` in cycle a is the partition's
+`phy_wr_ready` of cycle a - 1, so every cycle y in which the partition's `phy_wr_ready` is high
+permits exactly one push in cycle y + 2, and a push comes only against such a credit. A credit
+that the PHY leaves unused lapses. A read beat on the partition's pins in cycle c leaves the top
+port in cycle c + 1.
 
 Partition timing, for a pop in cycle c and a capture request in cycle r:
 
@@ -277,12 +290,18 @@ Partition timing, for a pop in cycle c and a capture request in cycle r:
 - A poisoned word is sent once as its data with check bits 0 to 6 inverted, however many reasons
   (underrun, collision) apply, so that two reasons never cancel. An underrun sends data 0.
 - The read lanes are captured from cycle r + 1 (R0 holds them from edge r + 2), spare select
-  (R1), parity and syndromes (R2), then correction into the realignment registers; the beat is on
-  `phy_rd_*` in cycle r + 7 - align, 3 to 5 cycles after capture. The top sends the request in
-  cycle s - 1.
-- A beat on `phy_wr_*` in cycle b is written to its SRAM at edge b + 2, or b + 3 when a pop reads the
-  same bank in cycle b + 1. A pop in cycle c finds its entry filled when it was written at edge c + 1
-  or earlier.
+  (R1), parity and syndromes (R2), then correction into the realignment registers. The beat is on
+  the partition's read pins in cycle r + 7 - align, 3 to 5 cycles after capture, and on the top's
+  `phy_rd_*` in cycle r + 8 - align, 4 to 6 cycles after capture. The top sends the request in
+  cycle s - 1, so a read is on the partition's pins in cycle t + 14 and at the top port in t + 15.
+- A push in cycle p enters the write FIFO of three entries at edge p + 1. The FIFO writes its head
+  to the SRAM in every cycle in which no pop's read uses the same bank, so a push that finds the
+  FIFO empty is written at edge p + 2, or p + 3 after such a conflict. A pop in cycle c finds its
+  entry filled when it was written at edge c + 1 or earlier. A push in cycle t + 3 or earlier is
+  always written by edge t + 5 and found by its pop, and a later push never is.
+- The partition gives a credit only when the FIFO can take the beats of every credit in flight
+  even if pops delay the writes, and when the beats in the FIFO and in flight, with the entries
+  that hold data, stay within 128.
 
 The write lanes hold their value outside write slots; after reset they hold the poison code word of
 data 0. In lane-test mode they carry the pattern.

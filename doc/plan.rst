@@ -7,7 +7,7 @@ through-silicon vias (TSV) to the DRAM dies, on ASAP7 at 1.1 GHz (`ck_core`, 0.9
 write beat of 256 bits is held until its die slot, protected by four (72,64) SEC-DED code words,
 spread over the TSVs so that neighbouring sites carry different words, and sent with a parity lane
 and a spare lane for every group of 32 lanes. Every read is captured in its slot, repaired, checked,
-corrected and returned to the PHY a fixed 14 cycles after its command.
+corrected and returned to the PHY a fixed 15 cycles after its command.
 
 The quadrant has two levels. `tdp_channel` is the hardened partition of one channel, placed eight
 times. `dunleer_tdp` is the top, which holds the common logic in a spine between two rows of
@@ -22,20 +22,20 @@ been measured yet are marked planned or estimated.
 Data flow
 ---------
 
-A write starts with a command from the base-die decoder on `cmd_wr_valid` with its stack ID
-(SID). The n-th write command of a PC and the n-th beat accepted on that PC's `phy_wr_*` port
-belong together and own staging entry n mod 128. The beat is registered in W0 and written to one
-of the PC's two staging SRAMs. Four cycles after the command, the top sends the entry's pop to
-the partition, which reads the entry, encodes the four code words and delays them by the SID's
-align in an insertion chain. T registers the 306 write lanes beside the TSV field, and the lanes
-hold the code words in the command's slot.
+A write starts with a command from the base-die decoder on `cmd_wr_valid` with its stack ID (SID).
+The n-th write command of a PC and the n-th beat accepted on that PC's `phy_wr_*` port belong
+together and own staging entry n mod 128. The beat is registered at the spine end of the top, pushed
+into the partition's write FIFO and written from there to one of the PC's two staging SRAMs. Four
+cycles after the command, the top sends the entry's pop to the partition, which reads the entry,
+encodes the four code words and delays them by the SID's align in an insertion chain. T registers
+the 306 write lanes beside the TSV field, and the lanes hold the code words in the command's slot.
 
-A read command books its slot in the same way. In the slot the far die drives the 306 read lanes
-of the PC. The partition captures them (R0), takes each failing lane from its group's spare (R1),
-checks the group parity and computes the syndromes (R2), and corrects the words into the
-realignment stages (R3), which hold the beat until its fixed return cycle. The top pairs the
-partition's error flags with the read's address and SID, which it held for the 14 cycles, and
-logs them.
+A read command books its slot in the same way. In the slot the far die drives the 306 read lanes of
+the PC. The partition captures them (R0), takes each failing lane from its group's spare (R1),
+checks the group parity and computes the syndromes (R2), and corrects the words into the realignment
+stages (R3), which hold the beat until its fixed return cycle, and the top registers it once more at
+the spine end. The top pairs the partition's error flags with the read's address and SID, which it
+holds until the flags come back, and logs them.
 
 Both directions run at one 256-bit beat per PC per cycle, with no bubbles in steady state.
 
@@ -60,15 +60,20 @@ Write path
    * - beat
      - accepted in cycle b
      - 
-     - `phy_wr_valid` and `phy_wr_ready` high, no later than cycle t + 2
-   * - W0
+     - `phy_wr_valid` and `phy_wr_ready` high at the top, no later than cycle t + 2
+   * - port stage
      - b + 1
      - 257
-     - beat and its valid, next to the PHY pins
+     - beat and push flag, at the spine end of the top, sent to the partition inverted
+   * - write FIFO
+     - b + 2
+     - 3 x 256
+     - three entries beside the partition's PHY pins, filled through clock gates
    * - SRAM write
-     - b + 2, or b + 3
+     - b + 3 or later
      - 
-     - entry n in bank n mod 2 at address n / 2, one cycle later when a pop reads that bank
+     - entry n in bank n mod 2 at address n / 2, from the FIFO head, which waits while a pop
+       reads its bank
    * - pop
      - t + 5
      - 12
@@ -99,13 +104,39 @@ the stage's poison flag instead of loading a word (see Slots).
 The staging SRAMs are read in command order at a fixed time after the command, one read per PC per
 cycle at most. Consecutive entries alternate banks, and the beats are written in the same order, so
 the read stream and the write stream use the banks without stalling each other after at most one
-conflict. When a pop and a W0 write meet on one bank in the same cycle, the read goes first and
-`phy_wr_ready` is low for one cycle. After that the two streams stand on opposite banks for as long
-as both run at one entry a cycle.
+conflict. When a pop and the FIFO head meet on one bank in the same cycle, the read goes first and
+the head waits one cycle in the FIFO. After that the two streams stand on opposite banks for as
+long as both run at one entry a cycle. Reads in consecutive cycles read consecutive entries, which
+stand in opposite banks, so the head never waits two cycles in a row.
 
-The beat deadline of cycle t + 2 leaves room for that stall. A beat accepted in cycle t + 2 is
-written at edge t + 4, or t + 5 after a stall, and the pop (cycle t + 4) finds an entry filled
-when it was written at edge t + 5 or earlier.
+The beat deadline stays at cycle t + 2, although the port stage adds a cycle in front of the FIFO.
+A beat accepted in cycle t + 2 enters the FIFO at edge t + 4. Every earlier beat had a deadline at
+least one cycle earlier and has left the FIFO by then, so the beat is the head in cycle t + 4 at the
+latest. In that cycle the only entry that can be read is the one of the command in cycle t - 1,
+which is the previous entry and stands in the other bank. The beat is therefore written in cycle
+t + 4 at the latest, and the pop in that same cycle finds it filled. A beat accepted in cycle t + 3
+enters the FIFO after its pop and always underruns.
+
+Write FIFO and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's `phy_wr_ready` is a credit. A credit in cycle y becomes the top's `phy_wr_ready` in
+cycle y + 1. A beat accepted then is pushed in cycle y + 2 and enters the FIFO at edge y + 3. The
+partition cannot refuse a push, so it gives a credit only when the FIFO can take the beat even if
+every earlier credit brings one. At one beat a cycle the FIFO holds one beat, or two after a bank
+conflict, and a further conflict in the round trip can add a third. The FIFO therefore has three
+entries. The credit for the next cycle is given when
+
+* the FIFO count after this cycle, counting the beat of the credit due now as arrived, plus the
+  credits of this and the previous cycle, plus one if the head will wait in the next cycle, is at
+  most 4, and
+* the beats in the FIFO and in flight plus W minus P is at most 127, so that no beat can overwrite
+  an entry whose pop has not come.
+
+The bound uses the credit due now rather than the push itself, so that the push pin, at the end of
+a long spine wire, reaches only the FIFO's clock-gate enables and count. With beats and commands at
+one a cycle the bound holds at every credit, also after a bank conflict, so the sustained rate is
+one beat a cycle.
 
 Read path
 ~~~~~~~~~
@@ -135,19 +166,27 @@ Read path
      - s + 4
      - 3 x 261
      - correction, CE and UE per word and poison, then into realignment stage 2 - align
-   * - output
+   * - partition output
      - s + 6 - align
      - 
-     - realignment stage 0 drives `phy_rd_*` and `err_*` in cycle t + 14
+     - realignment stage 0 drives the partition's read pins and `err_*` in cycle t + 14
+   * - port stage
+     - s + 7 - align
+     - 258
+     - data, valid and poison at the spine end of the top, on `phy_rd_*` in cycle t + 15
 
-Capture to the spare-select flop is one cycle (R0 to R1). Capture to PHY output is 5 - align
-cycles, from R0 at edge s + 1 to the output at edge s + 6 - align. That is 3 to 5 cycles for align
-2 to 0, inside the specification's limit of 6. The realignment stages work like the insertion chain
-in reverse. A word with align 2 enters stage 0 and leaves at once, and a word with align 0 waits
-two cycles, so every read returns at t + 14 and reads leave in command order whatever their SIDs.
+Capture to the spare-select flop is one cycle (R0 to R1). Capture to PHY output is 6 - align
+cycles, from R0 at edge s + 1 to the top's port stage at edge s + 7 - align. That is 4 to 6 cycles
+for align 2 to 0, so align 0 uses the specification's whole limit of 6. The realignment stages work
+like the insertion chain in reverse. A word with align 2 enters stage 0 and leaves at once, and a
+word with align 0 waits two cycles, so every read leaves the partition at t + 14 and the top at
+t + 15, and reads leave in command order whatever their SIDs.
 
 Two reads of one PC never reach the same realignment stage in one cycle, because their commands
-were taken in different cycles and each returns at its own t + 14.
+were taken in different cycles and each leaves at its own t + 14.
+
+The error flags are not delayed with the beat. The top registers them once on their way to the
+sequencer, as before, so they are used in cycle t + 15 against the tag store (see Tag store).
 
 Latency summary
 ~~~~~~~~~~~~~~~
@@ -158,17 +197,18 @@ item                              value
 command to slot                   8 + align cycles (8 to 10)
 command to pop at the partition   4 cycles
 beat deadline                     cycle t + 2 of its command
-command to read beat              14 cycles, every read
+command to read beat              15 cycles, every read
 capture to spare select           1 cycle
-capture to PHY output             3 to 5 cycles (limit 6)
+capture to PHY output             4 to 6 cycles (limit 6)
+top port stage                    1 cycle in each direction
 ================================  ===============================
 
 Staging entries
 ---------------
 
 Each PC keeps two 16-bit counts in the partition. P counts pops of any kind since reset, and so
-equals the number of the next command to pop. W counts beats that have left W0, written or
-discarded, and so equals the number of the next beat to arrive there. The state of the entry of
+equals the number of the next command to pop. W counts beats that have left the write FIFO,
+written or discarded, and so equals the number of the beat at its head. The state of the entry of
 command number n follows from the counts alone. Differences are taken modulo 2^16 as signed values,
 and the RTL keeps only the signed difference W - P, which is all that the states need.
 
@@ -183,12 +223,13 @@ free       any other n       neither the beat nor the pop has come
 A pop of kind 0 reads the entry when it is filled and sends its code words. When the entry is not
 filled (an underrun), E1 is loaded with the poison code word of data 0 and the entry is retired.
 Pops of kind 1 (collision) and 2 (drop) retire the entry without a read. Every pop adds one to P.
-A beat whose number is below P when it leaves W0 is discarded and only adds one to W. A beat still
-waiting in W0 when its pop comes is therefore an underrun, and it is discarded when it leaves W0.
+A beat whose number is below P when it leaves the FIFO is discarded and only adds one to W. A beat
+still in the FIFO or on its way when its pop comes is therefore an underrun, and it is discarded
+when it leaves the FIFO.
 
-`phy_wr_ready` is high when W0 can move and fewer than 128 entries hold data not yet sent (W plus
-the W0 beat, minus P, is below 128). Retired entries hold no data, so commands can run up to
-32,767 ahead of their beats, and every late beat is still discarded and paired correctly. The
+A credit is given only while fewer than 128 entries would hold data not yet sent (W plus the beats
+in the FIFO and in flight, minus P, is below 128). Retired entries hold no data, so commands can run
+up to 32,767 ahead of their beats, and every late beat is still discarded and paired correctly. The
 SRAM is read at the pop's entry number, which always equals P mod 128.
 
 Slots and `cmd_ready`
@@ -416,12 +457,12 @@ Scan
 ----
 
 Every flop is a scan flop, and every clock gate is an ICG cell whose test enable is `scan_en`. In
-`scan_mode` the internal resets are held inactive. A partition has 16 chains of about 450 flops
+`scan_mode` the internal resets are held inactive. A partition has 16 chains of about 520 flops
 (estimated). The top has 32 chains at its ports. Each passes four partition chains. Chains 0 to
-30 also carry the top's `ck_core` flops, about 340 each, and chain 31 carries the `ck_ring` flops
+30 also carry the top's `ck_core` flops, about 620 each, and chain 31 carries the `ck_ring` flops
 and nothing else of the top. A lockup latch stands wherever a chain passes between clock trees,
 between a partition and the top and between `ck_core` and `ck_ring`. No chain ends on the first
-stage of a synchronizer. The longest top chain is about 2,150 flops, which shifts in about 22 us
+stage of a synchronizer. The longest top chain is about 2,700 flops, which shifts in about 27 us
 at 100 MHz (estimated).
 
 Floorplan
@@ -440,7 +481,7 @@ Architectures for Defective Through-silicon Vias".
 All partition pins are on the south edge, which faces the spine, with PC0's PHY pins in the west
 half and PC1's in the east half. From south to north the band below the keep-out holds:
 
-1. W0 and the realignment stages along the pins.
+1. The write FIFOs and the realignment stages along the pins.
 2. The bank muxes, encoders and decoders.
 3. E1, the insertion chain, T, R0 and R1 along the keep-out edge.
 
@@ -510,8 +551,8 @@ The flop counts follow from the pipeline widths (estimated).
 =============================================  ========  ===================
 stage                                          per PC    per partition
 =============================================  ========  ===================
-W0 (256 data, valid)                           257       514
-staging counts and stall                       33        66
+write FIFO (3 x 256)                           768       1,536
+staging counts, FIFO pointers and credits      42        84
 pop register                                   12        24
 insertion chain (3 x 290)                      870       1,740
 T                                              306       612
@@ -523,17 +564,31 @@ realignment (3 x 261)                          783       1,566
 fail bits                                      306       612
 RSEL, WSEL, UNREP                              117       234
 register block                                           about 60
-total                                          3,592     about 7,240
+total                                          4,112     about 8,280
 =============================================  ========  ===================
 
-With the encoder, syndrome and parity trees, the correction logic, the spare and insertion muxes
-and clock buffers, a partition is about 24,000 to 27,000 instances and 3,800 to 4,600 um2 of
-cells (estimated), under the specification's ceiling of 48,000.
+With the encoder, syndrome and parity trees, the correction logic, the spare and insertion muxes and
+clock buffers, a partition is about 24,000 to 27,000 instances and 3,800 to 4,600 um2 of cells
+(estimated), under the specification's ceiling of 48,000. Synthesis with the write FIFO gives 26,786
+cells, 8,272 of them flops, against 26,270 and 7,230 with the one-entry stage that it replaces. The
+three FIFO entries are clock-gated and hold the beat inverted, so they need no load muxes and no
+output inverters.
 
-The top holds about 10,800 flops (estimated): the read tags, about 2,600 for the log, the pending
-entries and the counters, about 1,400 in the slot sequencer's booking vectors and delay lines, and
-about 550 in the ring node, crossing, lane test and resets. That is about 16,000 to 19,000
-instances, under the specification's ceiling of 24,000.
+The top holds the read tags, about 2,600 flops for the log, the pending entries and the counters,
+about 1,400 in the slot sequencer's booking vectors and delay lines, about 550 in the ring node,
+crossing, lane test and resets, and the PHY port stages. The port stage of a PC holds 516 flops (256
+write data, 256 read data, the credit, the push, the read valid and the poison), 8,256 in all.
+Synthesis without the stage gave 28,733 cells, 11,807 of them flops, already above the
+specification's 24,000. With the stage the top has 19,548 flops and 30,496 cells, inside the 36,000
+(1.5 times the specification's figure) that sign-off allows. Three choices keep it there:
+
+* The kit's flops have only an inverted output, so a register that passes its value on costs an
+  inverter per bit. The port stages carry the spine wires inverted, and each stage's flops take
+  the partition's inverted output or drive it from their own, so the 8,256 flops add no inverter.
+* The tag store alternates its stored polarity from stage to stage (see Tag store), which saves
+  about 5,700 inverters.
+* LOG_ENTRIES is 16, the smallest value the specification accepts, which saves about 500 flops
+  against 32.
 
 Tag store
 ~~~~~~~~~
@@ -541,7 +596,11 @@ Tag store
 Each read's address (24 bits) and SID (2 bits) is held from the edge after its command until its
 error report, registered at the top, is used in cycle t + 15. A delay line of 15 stages for each
 PC gives 15 x 26 x 16 = 6,240 flops. It needs no valid bit, because the report's own
-`phy_rd_valid` qualifies it, and a dropped read has logged its collision already.
+`phy_rd_valid` qualifies it, and a dropped read has logged its collision already. The port stage
+does not change this, because the flags are registered at the top one cycle after the partition's
+pins as before. The command register holds the tag true, and the 14 stages behind it alternate
+between inverted and true, so each stage loads the previous stage's inverted output directly and
+the last stage holds the tag true.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -574,8 +633,8 @@ XOR 40 to 60 ps), to be replaced by placed timing.
      - clock-to-output 80, wire 20, the field's 400 ps setup
      - about 380 ps
    * - top PHY wires
-     - see below
-     - -30 to +145 ps
+     - see below, with the port stage
+     - about 180 ps before and 220 ps after the stage, with the stage 300 um from the port
 
 The SRAM path is the one to watch in the partition, because the SRAM's access time rests on a
 typical view with a derate and is an estimate.
@@ -583,16 +642,26 @@ typical view with a derate and is an estimate.
 PHY wire budget
 ~~~~~~~~~~~~~~~
 
-The top has no flops on the PHY paths, so a partition's W0 or realignment stage 0 is connected to
-the top's port by wire only. Port budgets count from the mean clock arrival at the port
-registers, so clock insertion is not spent from them. Of 882 ps, the 410 ps outside leaves 472 ps,
-and about 50 ps of OCV and skew between port registers leaves about 420 ps for clock-to-output
-and wire. The longest PHY wire, from channel 1's PC1 to the west end, is 650 to 930 um. At 0.3 to
-0.4 ps/um when repeated, that is 195 to 372 ps, and with 80 ps of clock-to-output 275 to 452 ps
-(estimated). The worst end misses by about 30 ps, so these are the top's tightest paths and are
-judged at its first placement. If they do not fit, a port register stage is added at the spine
-ends. Capture to PHY output then becomes 4 to 6 cycles, still inside the limit, and the top gains
-about 8,300 flops.
+Port budgets count from the mean clock arrival at the port registers, so clock insertion is not
+spent from them. Of 882 ps, the 410 ps outside leaves 472 ps, and about 50 ps of OCV and skew
+between port registers leaves about 420 ps for clock-to-output and wire. The first estimate of 0.3
+to 0.4 ps/um for repeated wires gave 275 to 452 ps for the longest PHY path with wire only between
+the port and the partition's flops. The top's first placement measured about 0.8 ps/um at
+SS. The far channels (1, 2, 5 and 6), whose pins stand 650 to 930 um from their end of the spine,
+then miss the 410 ps budget by 250 to 300 ps, or three repeater stages, which no sizing closes.
+
+The port register stage of the fallback (design review DR6) is therefore applied to all 16 PCs,
+so every channel has the same latency. One stage per PC (`tdp_phy_stage`) stands near each spine
+end and splits every PHY path in two:
+
+* From the port to the stage, the 420 ps covers about 520 um at 0.8 ps/um.
+* From the stage to the partition's flops, a whole cycle is left: 882 ps less 50 of OCV and skew,
+  80 of clock-to-output and 20 of setup, or about 730 ps and 910 um.
+
+The two spans cover about 1,400 um, against the longest path of 930 um. The partition takes its
+write pins straight into the FIFO entries and their clock-gate enables, and drives its read and
+credit pins straight from flops, so its side of the span is wire. Capture to PHY output becomes 4
+to 6 cycles and the write side uses the credit handshake described under "Write FIFO and credits".
 
 The command inputs have 909 - 27 - 365 = 517 ps to reach the sequencer at the west end, next to
 their pins. The ring ports have 5.0 ns outside on a 10 ns clock.

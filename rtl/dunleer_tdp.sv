@@ -1,7 +1,7 @@
 // Dunleer-TDP quadrant
 
 module dunleer_tdp #(
-  parameter int LOG_ENTRIES = 32
+  parameter int LOG_ENTRIES = 16
 ) (
   input  logic          ck_core,
   input  logic          ck_ring,
@@ -374,8 +374,15 @@ module dunleer_tdp #(
     logic [31:0] channel_rdata;
     logic [31:0] rdata_q;
 
+    // PHY port stages
+    logic [1:0]   channel_wr_valid;
+    logic [511:0] channel_wr_data_n;
+    logic [1:0]   channel_wr_ready;
+    logic [1:0]   channel_rd_valid_n;
+    logic [511:0] channel_rd_data_n;
+    logic [1:0]   channel_rd_poison_n;
+
     // Read reports, one stage back
-    logic [1:0]  channel_rd_valid;
     logic [1:0]  channel_ce;
     logic [1:0]  channel_ue;
     logic [1:0]  channel_par;
@@ -435,7 +442,7 @@ module dunleer_tdp #(
         ue_q       <= '0;
         par_q      <= '0;
       end else begin
-        rd_valid_q <= channel_rd_valid;
+        rd_valid_q <= ~channel_rd_valid_n;
         ce_q       <= channel_ce;
         ue_q       <= channel_ue;
         par_q      <= channel_par;
@@ -451,7 +458,26 @@ module dunleer_tdp #(
     assign err_ce[2*c +: 2]       = ce_q;
     assign err_ue[2*c +: 2]       = ue_q;
     assign err_par[2*c +: 2]      = par_q;
-    assign phy_rd_valid[2*c +: 2] = channel_rd_valid;
+
+    // Register the PHY ports at the spine end
+    for (genvar pc = 0; pc < 2; pc++) begin : g_phy
+      tdp_phy_stage u_phy_stage (
+        .clk              (ck_core),
+        .rst_n            (rst_n),
+        .phy_wr_valid     (phy_wr_valid[2*c+pc]),
+        .phy_wr_data      (phy_wr_data[256*(2*c+pc) +: 256]),
+        .phy_wr_ready     (phy_wr_ready[2*c+pc]),
+        .phy_rd_valid     (phy_rd_valid[2*c+pc]),
+        .phy_rd_data      (phy_rd_data[256*(2*c+pc) +: 256]),
+        .phy_rd_poison    (phy_rd_poison[2*c+pc]),
+        .part_wr_valid    (channel_wr_valid[pc]),
+        .part_wr_data_n   (channel_wr_data_n[256*pc +: 256]),
+        .part_wr_ready    (channel_wr_ready[pc]),
+        .part_rd_valid_n  (channel_rd_valid_n[pc]),
+        .part_rd_data_n   (channel_rd_data_n[256*pc +: 256]),
+        .part_rd_poison_n (channel_rd_poison_n[pc])
+      );
+    end
 
     // Chain j runs through partition chains 4 x (j mod 4) to 4 x (j mod 4) + 3
     for (genvar m = 0; m < 4; m++) begin : g_scan
@@ -465,12 +491,12 @@ module dunleer_tdp #(
     tdp_channel u_channel (
       .ck_core       (ck_core),
       .rst_n         (channel_rst_n),
-      .phy_wr_valid  (phy_wr_valid[2*c +: 2]),
-      .phy_wr_data   (phy_wr_data[512*c +: 512]),
-      .phy_wr_ready  (phy_wr_ready[2*c +: 2]),
-      .phy_rd_valid  (channel_rd_valid),
-      .phy_rd_data   (phy_rd_data[512*c +: 512]),
-      .phy_rd_poison (phy_rd_poison[2*c +: 2]),
+      .phy_wr_valid  (channel_wr_valid),
+      .phy_wr_data_n (channel_wr_data_n),
+      .phy_wr_ready  (channel_wr_ready),
+      .phy_rd_valid_n(channel_rd_valid_n),
+      .phy_rd_data_n (channel_rd_data_n),
+      .phy_rd_poison_n(channel_rd_poison_n),
       .err_ce        (channel_ce),
       .err_ue        (channel_ue),
       .err_par       (channel_par),

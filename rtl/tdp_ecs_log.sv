@@ -1,7 +1,7 @@
 // Error counters and error-address log
 
 module tdp_ecs_log #(
-  parameter int LOG_ENTRIES = 32
+  parameter int LOG_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -12,9 +12,9 @@ module tdp_rd_align
   input  logic [3:0][7:0]    check_syndrome,
   input  logic               check_parity_fail,
 
-  output logic               phy_rd_valid,
-  output logic [255:0]       phy_rd_data,
-  output logic               phy_rd_poison,
+  output logic               phy_rd_valid_n,
+  output logic [255:0]       phy_rd_data_n,
+  output logic               phy_rd_poison_n,
   output logic               err_ce,
   output logic               err_ue,
   output logic               err_par
@@ -33,9 +33,10 @@ module tdp_rd_align
   logic [255:0]     hold1_data;
   logic [3:0]       hold1_flags;
   logic             hold1_valid;
-  logic [255:0]     port_data_n;
-  logic [3:0]       port_flags_n;
-  logic             port_valid_n;
+  logic [255:0]     port_data;
+  logic             port_poison;
+  logic [2:0]       port_errors_n;
+  logic             port_valid;
 
   // Correct four words
   for (genvar index = 0; index < WORDS; index++) begin : g_word
@@ -56,28 +57,32 @@ module tdp_rd_align
   assign insert[1] = check_valid && (check_align == 2'd1);
   assign insert[2] = check_valid && (check_align == 2'd0);
 
-  // Hold the port stage inverted
-  // The kit's flops have only an inverted output, so the ports are driven
-  // straight from it, without an inverter in the output budget.
+  // Fill the port stage
+  // The kit's flops have only an inverted output, so the beat is held true and
+  // leaves inverted, and the error flags are held inverted and leave true.
   always_ff @(posedge ck) begin
     if (!rst_n) begin
       hold2_valid <= 1'b0;
       hold1_valid <= 1'b0;
-      port_valid_n <= 1'b1;
-      port_flags_n <= '1;
+      port_valid <= 1'b0;
+      port_poison <= 1'b0;
+      port_errors_n <= '1;
     end
     else begin
       hold2_valid <= insert[2];
       hold1_valid <= insert[1] || hold2_valid;
-      port_valid_n <= !(insert[0] || hold1_valid);
+      port_valid <= insert[0] || hold1_valid;
       if (insert[0]) begin
-        port_flags_n <= ~beat_flags;
+        port_poison <= beat_flags[3];
+        port_errors_n <= ~beat_flags[2:0];
       end
       else if (hold1_valid) begin
-        port_flags_n <= ~hold1_flags;
+        port_poison <= hold1_flags[3];
+        port_errors_n <= ~hold1_flags[2:0];
       end
       else begin
-        port_flags_n <= '1;
+        port_poison <= 1'b0;
+        port_errors_n <= '1;
       end
     end
   end
@@ -92,19 +97,19 @@ module tdp_rd_align
   // Keep the last beat on the port while no beat is valid
   always_ff @(posedge ck) begin
     if (insert[0]) begin
-      port_data_n <= ~fixed_data;
+      port_data <= fixed_data;
     end
     else if (hold1_valid) begin
-      port_data_n <= ~hold1_data;
+      port_data <= hold1_data;
     end
   end
 
-  assign phy_rd_valid = !port_valid_n;
-  assign phy_rd_data = ~port_data_n;
-  assign phy_rd_poison = !port_flags_n[3];
-  assign err_ce = !port_flags_n[2];
-  assign err_ue = !port_flags_n[1];
-  assign err_par = !port_flags_n[0];
+  assign phy_rd_valid_n = !port_valid;
+  assign phy_rd_data_n = ~port_data;
+  assign phy_rd_poison_n = !port_poison;
+  assign err_ce = !port_errors_n[2];
+  assign err_ue = !port_errors_n[1];
+  assign err_par = !port_errors_n[0];
 
   // Beats never meet in the hold stages
   hold1_free: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)

@@ -52,6 +52,7 @@ module tdp_slot_pc (
 );
 
   // Cycles from the decision (t + 2) to the returning report (t + 15)
+  // The count must stay even, so that the last tag stage holds the tag true.
   localparam int TAG_STAGES = 14;
 
   localparam logic [1:0] KIND_SEND      = 2'd0;
@@ -77,7 +78,7 @@ module tdp_slot_pc (
   logic [8:6]  wr_booked;
   logic [6:0]  wr_number;
 
-  // Read tag store
+  // Read tag store, inverted in the even stages
   logic        tag_valid   [TAG_STAGES];
   logic        tag_dropped [TAG_STAGES];
   logic [1:0]  tag_sid     [TAG_STAGES];
@@ -206,28 +207,30 @@ module tdp_slot_pc (
   assign wr_event_entry = wr_entry;
 
   // Delay each read's tag until its report returns
+  // The stored polarity alternates from stage to stage, so that each stage
+  // loads the previous one's inverted flop output without an inverter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < TAG_STAGES; i++) begin
-        tag_valid[i]   <= 1'b0;
-        tag_dropped[i] <= 1'b0;
+        tag_valid[i]   <= (i % 2 == 0);
+        tag_dropped[i] <= (i % 2 == 0);
       end
     end else begin
-      tag_valid[0]   <= rd_taken;
-      tag_dropped[0] <= rd_collide;
+      tag_valid[0]   <= !rd_taken;
+      tag_dropped[0] <= !rd_collide;
       for (int i = 1; i < TAG_STAGES; i++) begin
-        tag_valid[i]   <= tag_valid[i-1];
-        tag_dropped[i] <= tag_dropped[i-1];
+        tag_valid[i]   <= !tag_valid[i-1];
+        tag_dropped[i] <= !tag_dropped[i-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_sid[0]  <= rd_sid_q;
-    tag_addr[0] <= rd_addr_q;
+    tag_sid[0]  <= ~rd_sid_q;
+    tag_addr[0] <= ~rd_addr_q;
     for (int i = 1; i < TAG_STAGES; i++) begin
-      tag_sid[i]  <= tag_sid[i-1];
-      tag_addr[i] <= tag_addr[i-1];
+      tag_sid[i]  <= ~tag_sid[i-1];
+      tag_addr[i] <= ~tag_addr[i-1];
     end
   end
 

@@ -4,9 +4,10 @@ module tdp_wr_stage
 (
   input  logic               ck,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               phy_wr_valid,
-  input  logic [255:0]       phy_wr_data,
+  input  logic [255:0]       phy_wr_data_n,
   output logic               phy_wr_ready,
 
   input  logic               slot_wr_pop,
@@ -25,13 +26,21 @@ module tdp_wr_stage
   output logic [2:0]         insert_poison
 );
 
-  // W0 and the counts
-  logic               write_valid;
-  logic [255:0]       write_data;
+  localparam int DEPTH = 3;
+
+  // Write FIFO
+  logic [DEPTH-1:0]   fill_select;
+  logic [DEPTH-1:0]   head_select;
+  logic [1:0]         fifo_count;
+  logic [255:0]       fifo_data_n [DEPTH];
+
+  // Counts and credits
   logic [6:0]         write_entry;
   logic signed [15:0] ahead_count;
-  logic               ready;
-  logic               ready_n;
+  logic               credit_n;
+  logic               credit;
+  logic               credit_prior;
+  logic               credit_due;
 
   // Pop register
   logic               pop_read;
@@ -40,27 +49,29 @@ module tdp_wr_stage
   logic [6:0]         pop_entry;
   logic [1:0]         pop_align;
 
+  logic               head_valid;
   logic               write_stall;
   logic               beat_late;
   logic               write_retire;
   logic               write_store;
-  logic               accept;
   logic               entry_filled;
   logic               pop_data;
   logic               pop_slot_next;
   logic               pop_poison_next;
-  logic               write_valid_next;
+  logic [1:0]         count_next;
+  logic [1:0]         count_bound;
   logic               stall_next;
+  logic [2:0]         window;
   logic signed [16:0] held_count;
   logic               room_next;
-  logic               ready_next;
+  logic               credit_next;
 
-  // Fate of the beat in W0
-  assign write_stall = write_valid && pop_read && (pop_entry[0] == write_entry[0]);
+  // Fate of the beat at the FIFO head
+  assign head_valid = (fifo_count != 2'd0);
+  assign write_stall = head_valid && pop_read && (pop_entry[0] == write_entry[0]);
   assign beat_late = !ahead_count[15] && (ahead_count != 16'sd0);
-  assign write_retire = write_valid && !write_stall;
+  assign write_retire = head_valid && !write_stall;
   assign write_store = write_retire && !beat_late;
-  assign accept = phy_wr_valid && ready;
 
   // Fill state of the entry popped now
   assign entry_filled = ahead_count[15] || ((ahead_count == 16'sd0) && write_store);
@@ -68,28 +79,30 @@ module tdp_wr_stage
   assign pop_slot_next = slot_wr_pop && (slot_wr_kind != POP_DROP);
   assign pop_poison_next = slot_wr_pop && ((slot_wr_kind == POP_COLLISION) || ((slot_wr_kind == POP_DATA) && !entry_filled));
 
-  // Ready for the next cycle, from next-state values only
-  assign write_valid_next = accept || write_stall;
-  assign stall_next = write_valid_next && pop_data && (slot_wr_entry[0] == (write_entry[0] ^ write_retire));
-  assign held_count = 17'(write_valid) - 17'(ahead_count);
-
-  always_comb begin
-    case ({accept, slot_wr_pop})
-      2'b10: room_next = (held_count <= 17'sd126);
-      2'b01: room_next = (held_count <= 17'sd128);
-      default: room_next = (held_count <= 17'sd127);
-    endcase
-  end
-
-  assign ready_next = room_next && !stall_next;
+  // Credit for the next cycle
+  // The beat of a credit enters the FIFO three edges later, and the head can
+  // wait at most every other cycle, so a window of four fits three entries.
+  // The credit due now stands in for this cycle's push, which keeps the push
+  // pin at the end of its spine wire away from the credit flop.
+  assign count_next = fifo_count + 2'(phy_wr_valid) - 2'(write_retire);
+  assign count_bound = fifo_count + 2'(credit_due) - 2'(write_retire);
+  assign stall_next = (count_bound != 2'd0) && pop_data && (slot_wr_entry[0] == (write_entry[0] ^ write_retire));
+  assign window = 3'(count_bound) + 3'(credit_prior) + 3'(credit) + 3'(stall_next);
+  assign held_count = 17'(fifo_count) + 17'(credit_due) + 17'(credit_prior) + 17'(credit) - 17'(ahead_count);
+  assign room_next = slot_wr_pop ? (held_count <= 17'sd128) : (held_count <= 17'sd127);
+  assign credit_next = room_next && (window <= 3'd4);
 
   // Control registers
   always_ff @(posedge ck) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
+      fill_select <= DEPTH'(1);
+      head_select <= DEPTH'(1);
+      fifo_count <= '0;
       write_entry <= '0;
       ahead_count <= '0;
-      ready_n <= 1'b1;
+      credit_n <= 1'b1;
+      credit_prior <= 1'b0;
+      credit_due <= 1'b0;
       pop_read <= 1'b0;
       pop_slot <= 1'b0;
       pop_poison <= 1'b0;
@@ -98,10 +111,18 @@ module tdp_wr_stage
       insert_poison <= '0;
     end
     else begin
-      write_valid <= write_valid_next;
+      if (phy_wr_valid) begin
+        fill_select <= {fill_select[DEPTH-2:0], fill_select[DEPTH-1]};
+      end
+      if (write_retire) begin
+        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+      end
+      fifo_count <= count_next;
       write_entry <= write_entry + 7'(write_retire);
       ahead_count <= ahead_count + 16'(slot_wr_pop) - 16'(write_retire);
-      ready_n <= !ready_next;
+      credit_n <= !credit_next;
+      credit_prior <= credit;
+      credit_due <= credit_prior;
       pop_read <= pop_data;
       pop_slot <= pop_slot_next;
       pop_poison <= pop_poison_next;
@@ -113,12 +134,32 @@ module tdp_wr_stage
     end
   end
 
-  // Load W0 whenever ready
-  // The data enable comes from the ready register alone, so the port's valid
-  // drives only the valid flag and not the 256 data enables.
-  always_ff @(posedge ck) begin
-    if (ready) begin
-      write_data <= phy_wr_data;
+  // Store each push in its FIFO entry
+  // The entries keep the beat inverted as it arrives, so the SRAM takes it
+  // true from the flops' inverted outputs without an inverter.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_fifo
+    logic         fill_clk;
+    logic [255:0] entry_n;
+
+    tdp_clock_gate u_fill_gate (
+      .clk         (ck),
+      .enable      (phy_wr_valid && fill_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      entry_n <= phy_wr_data_n;
+    end
+
+    assign fifo_data_n[slot] = entry_n;
+  end
+
+  // Select the head for the SRAM
+  always_comb begin
+    bank_wdata = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      bank_wdata = bank_wdata | ({256{head_select[slot]}} & ~fifo_data_n[slot]);
     end
   end
 
@@ -139,10 +180,9 @@ module tdp_wr_stage
     assign bank_addr[bank] = read_here ? pop_entry[6:1] : write_entry[6:1];
   end
 
-  assign bank_wdata = write_data;
-  // Hold ready inverted, so the port is driven straight from the flop
-  assign ready = !ready_n;
-  assign phy_wr_ready = ready;
+  // Hold the credit inverted, so the port is driven straight from the flop
+  assign credit = !credit_n;
+  assign phy_wr_ready = credit;
 
   // Interface invariants
   pop_entry_order: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
@@ -155,5 +195,11 @@ module tdp_wr_stage
     !slot_wr_pop || (ahead_count != 16'sh7FFF));
   stall_never_late: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
     !write_stall || !beat_late);
+  push_has_credit: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+    !phy_wr_valid || credit_due);
+  fifo_no_overflow: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+    !phy_wr_valid || write_retire || (fifo_count != 2'(DEPTH)));
+  staging_no_overflow: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+    held_count <= 17'sd128);
 
 endmodule

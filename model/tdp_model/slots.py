@@ -3,11 +3,12 @@
 from dataclasses import dataclass
 
 from . import hsiao
-from .staging import Staging
+from .staging import Staging, StagingError
 
 SLOT_DELAY = 8
 POP_DELAY = 4
-READ_LATENCY = 14
+READ_LATENCY = 15
+FIFO_ENTRIES = 3
 SIDS = 4
 
 SEND = 0
@@ -105,6 +106,12 @@ class WritePort:
     Call step() for every cycle in order. A command is taken when
     command_sid is not None and cmd_ready is high. A beat is accepted when it
     is offered while ready() is high.
+
+    The top's port stage passes an accepted beat to the partition one cycle
+    later, and the partition's write FIFO takes it at the next edge. The top's
+    phy_wr_ready is the partition's credit of the previous cycle, and the
+    partition gives a credit only when the FIFO and the 128 staging entries
+    have room for the beat of every credit still in flight.
     """
 
     def __init__(self, align=None):
@@ -115,7 +122,12 @@ class WritePort:
         self.pops = {}
         self.reads = {}
         self.written = {}
-        self.waiting = None
+        self.arriving = {}
+        self.fifo = []
+        self.beats_left = 0
+        self.pops_seen = 0
+        self.credits = [False, False, False]
+        self.top_ready = False
         self.read_order = []
         self.sent = {}
         self.slot_of_number = {}
@@ -127,8 +139,19 @@ class WritePort:
 
     def ready(self):
         """phy_wr_ready in the current cycle."""
-        stalled = self.waiting is not None and self._read_bank(self.cycle) == Staging.bank(self.waiting)
-        return not stalled and self.staging.ready
+        return self.top_ready
+
+    def _credit(self, retired, popped):
+        """The partition's credit for the next cycle, from this cycle's state."""
+        credit, prior, due = self.credits
+        # the FIFO has already given up this cycle's head
+        count = len(self.fifo) + due
+        head = self.beats_left + retired
+        stall = count > 0 and self._read_bank(self.cycle + 1) == Staging.bank(head)
+        window = count + prior + credit + stall
+        held = len(self.fifo) + retired + due + prior + credit + self.beats_left - self.pops_seen
+        room = held <= (128 if popped else 127)
+        return window <= 4 and room
 
     def step(self, command_sid=None, beat=None, cmd_ready=True, lane_test=False):
         """Run one cycle; return True when the offered beat was accepted."""
@@ -145,12 +168,26 @@ class WritePort:
         if number is not None:
             self._read(number, cycle)
 
-        # staging write from W0, after any read of the same bank
-        write_now = self.waiting is not None and self._read_bank(cycle) != Staging.bank(self.waiting)
-        ready = self.ready()
-        if write_now:
-            self.written[self.waiting] = cycle
-            self.waiting = None
+        # staging write from the FIFO head, after any read of the same bank
+        retired = False
+        if self.fifo and self._read_bank(cycle) != Staging.bank(self.fifo[0]):
+            head = self.fifo.pop(0)
+            if self.staging.filled(head):
+                self.written[head] = cycle
+            retired = True
+
+        # credit for the next cycle, then this cycle's push into the FIFO
+        ready = self.top_ready
+        credit = self._credit(retired, booking is not None)
+        self.beats_left += retired
+        self.pops_seen += booking is not None
+        pushed = self.arriving.pop(cycle, None)
+        if pushed is not None:
+            self.fifo.append(pushed)
+        if len(self.fifo) > FIFO_ENTRIES:
+            raise StagingError(f"write FIFO overflow in cycle {cycle}")
+        self.top_ready = self.credits[0]
+        self.credits = [credit] + self.credits[:2]
 
         # command
         if command_sid is not None:
@@ -163,12 +200,12 @@ class WritePort:
                 if lane_test:
                     self.staging.command(ignored=True)
 
-        # beat into W0
+        # beat into the port stage, at the partition one cycle later
         if beat is None or not ready:
             return False
-        number = self.staging.beat(beat)
-        if number is not None:
-            self.waiting = number
+        number = self.staging.beats
+        self.staging.beat(beat)
+        self.arriving[cycle + 1] = number
         return True
 
     def _pop(self, booking):
@@ -194,8 +231,6 @@ class WritePort:
             slot.beat = self.staging.read(number)
         else:
             self.staging.retire(number)
-            if self.waiting == number:
-                self.waiting = None
             slot.poisoned = True
             slot.reason = "underrun"
 

@@ -98,18 +98,51 @@ class WriteSlotTest(unittest.TestCase):
     def test_lane_test_commands_retired(self):
         print("write commands ignored during the lane test")
         driver = Driver()
+        driver.beats = [0xBAD0, 0xBAD1, 0xBAD2, beat_of(3)]
         driver.run(3, commands=lambda cycle: 0, cmd_ready=False, lane_test=True)
         port = driver.port
         self.assertEqual(port.ignored, 3)
         self.assertEqual(port.sent, {})
 
-        driver.beats = [0xBAD0, 0xBAD1, 0xBAD2, beat_of(3)]
         driver.run(1, commands=lambda cycle: 0)
         driver.run(20)
         self.assertEqual(port.staging.discarded, [0, 1, 2])
         only = list(port.sent.values())
         self.assertEqual(len(only), 1)
         self.assertEqual((only[0].booking.number, only[0].reason, only[0].beat), (3, "data", beat_of(3)))
+
+    def test_beat_deadline(self):
+        print("beats accepted in cycle t + 2, then one in t + 3")
+        port = slots.WritePort()
+        for cycle in range(8):
+            port.step()
+        start = port.cycle + 1
+        count = 40
+        for offset in range(count + 3):
+            command = 0 if offset < count else None
+            beat = beat_of(offset - 2) if 2 <= offset < count + 2 else None
+            if beat is not None:
+                self.assertTrue(port.ready())
+            port.step(command, beat)
+        late = port.cycle + 1
+        port.step(0)
+        port.step()
+        port.step()
+        self.assertTrue(port.step(None, beat_of(count)))
+        for cycle in range(20):
+            port.step()
+        reasons = [port.sent[slot].reason for slot in sorted(port.sent)]
+        self.assertEqual(reasons, ["data"] * count + ["underrun"])
+        self.assertEqual(port.booking.bookings[-1].cycle, late)
+        self.assertEqual(port.booking.bookings[0].cycle, start)
+
+    def test_beats_ahead_limit(self):
+        print("beats offered with no commands")
+        driver = Driver()
+        driver.beats = [beat_of(number) for number in range(200)]
+        driver.run(300)
+        self.assertEqual(len(driver.beats), 200 - 128)
+        self.assertFalse(driver.port.ready())
 
     def test_double_booked_write(self):
         print("write slot booked twice")
@@ -153,8 +186,8 @@ class ReadSlotTest(unittest.TestCase):
         clean = {"beat": 5, "ce": False, "ue": False, "par": False}
         kept = port.answer(first, clean)
         lost = port.answer(second)
-        self.assertEqual((kept.cycle, kept.valid, kept.poison), (114, True, True))
-        self.assertEqual((lost.cycle, lost.valid), (115, False))
+        self.assertEqual((kept.cycle, kept.valid, kept.poison), (115, True, True))
+        self.assertEqual((lost.cycle, lost.valid), (116, False))
         self.assertEqual(port.booking.collisions, [second])
 
     def test_fixed_latency(self):
@@ -165,7 +198,7 @@ class ReadSlotTest(unittest.TestCase):
         for cycle in range(9):
             booking = port.take(cycle, cycle % 3)
             answer = port.answer(booking, clean)
-            self.assertEqual((answer.cycle, answer.valid, answer.poison), (cycle + 14, True, False))
+            self.assertEqual((answer.cycle, answer.valid, answer.poison), (cycle + 15, True, False))
 
 
 if __name__ == "__main__":
