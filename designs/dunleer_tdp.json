@@ -28,6 +28,7 @@
     "rtl/tdp_slot_seq.sv",
     "rtl/tdp_lane_test.sv",
     "rtl/tdp_ecs_log.sv",
+    "rtl/tdp_phy_stage.sv",
     "rtl/dunleer_tdp.sv"
   ],
   "inc": [],
