@@ -23,7 +23,7 @@ the design, or the reason for none, and the test or run that covers it.
        error gives an even, nonzero syndrome that reads as uncorrectable. Underruns and
        collisions send it, and it is the reset value of T.
      - model test in model/tests/ over all 72 single-bit errors on poison words of several data
-       values, and bench run review (underrun, then a single-lane error on the read-back)
+       values, and bench run poison (underrun, then a single-lane error on the read-back)
    * - DR2
      - Writes to SIDs of different aligns reached their slots out of command order, so a FIFO pop
        sent one command's data in another's slot. A double-booked slot or an underrun left an
@@ -32,15 +32,16 @@ the design, or the reason for none, and the test or run that covers it.
      - The n-th write command and the n-th beat own entry n mod 128, and each pop carries its
        entry number. Underruns, collisions and drops retire the entry, and a late beat for a
        retired entry is discarded.
-     - bench run review (mixed aligns, a double-booked write slot, a beat after its slot), which
+     - bench run ordering (mixed aligns, a double-booked write slot, a beat after its slot), which
        checks every later write at the far die
    * - DR3
      - Reads to SIDs of different aligns were captured and returned in slot order, so the PHY
        took one read's data for another, and errors were logged against the wrong address.
      - serious
-     - Every read returns exactly 14 cycles after its command through realignment stages of
-       2 - align cycles, so reads leave in command order. Capture to output is 3 to 5 cycles.
-     - bench run review (interleaved SIDs of all three aligns), which checks latency, order and
+     - Every read returns exactly 15 cycles after its command through realignment stages of
+       2 - align cycles and the port stage, so reads leave in command order. Capture to output
+       is 4 to 6 cycles.
+     - bench run ordering (interleaved SIDs of all three aligns), which checks latency, order and
        the logged address
    * - DR4
      - A write command sent just before a core reset booked a slot after it, and T sent a valid
@@ -107,7 +108,7 @@ the design, or the reason for none, and the test or run that covers it.
      - minor
      - A UE replaces a pending CE or parity entry, and the plan states the burst that the log
        takes without a drop.
-     - bench run review (a CE flood with a UE on the same and on another PC)
+     - bench run errlog (a CE flood with a UE on the same and on another PC)
 
 A second review of the plan found five more cases.
 
@@ -129,7 +130,7 @@ A second review of the plan found five more cases.
      - fixed
      - The SRAMs are read in command order at a fixed time (pop in cycle t + 4), and an insertion
        chain of three stages delays each encoded word by its align before T.
-     - bench run workload (mixed SIDs, write throughput) and bench run review
+     - bench run workload (mixed SIDs, write throughput) and bench run ordering
    * - S2
      - After more than 128 writes had missed their beats, a late beat found an entry state that
        had wrapped and was paired with a later command.
@@ -137,7 +138,7 @@ A second review of the plan found five more cases.
      - fixed
      - The partition keeps 16-bit counts of pops and written beats per PC, and entry states
        follow from them, so every late beat is discarded.
-     - bench run review (more than 128 commands ahead of their beats, later writes checked),
+     - bench run poison (more than 128 commands ahead of their beats, later writes checked),
        model test in model/tests/
    * - S3
      - A write command ignored during the lane test took no number, but the PHY still sent its
