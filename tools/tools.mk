@@ -20,3 +20,18 @@ endef
 
 # The stock layout flow on the layout tool
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Four-state run of the bench: every run, from X, with the kit's cell models
+BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_RUNS = workload:1 lanetest:2 core_reset:3 ring_reset:4 ordering:5 poison:6 errlog:7 \
+	backpressure:8 random:9 random:10
+bench-4state:
+	@mkdir -p $(BUILD)/bench4
+	@status=0; for run in $(BENCH_RUNS); do \
+		test=$${run%%:*}; seed=$${run##*:}; log=$(BUILD)/bench4/$$test.$$seed.log; \
+		$(SIM_EXE) sim -f tb/files.f -v $(BENCH_CELLS) --top tdp_tb --seed $$seed --threads 4 \
+			--cache $(BUILD)/bench4/cache +test=$$test +seed=$$seed +period_ns=0.909 > $$log 2>&1; \
+		verdict=$$(grep -E '^BENCH' $$log | tail -1); \
+		echo "bench-4state: $$test seed $$seed: $${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
