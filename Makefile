@@ -25,8 +25,8 @@ SYNTH_CELL_LIBS = $(foreach vt,$(VTS), \
 SYNTH_DONT_USE = $(shell sed -n 's/^export DONT_USE_CELLS = //p' $(PLATFORM_DIR)/config.mk)
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: early-tdp_channel picture-tdp_channel report-tdp_channel all platform field synth synth-tdp_channel synth-dunleer_tdp floorplan-tdp_channel \
-	place-tdp_channel cts-tdp_channel grt-tdp_channel route-tdp_channel eco-tdp_channel finish-tdp_channel views-tdp_channel stage-report-tdp_channel \
+.PHONY: early-tdp_channel picture-tdp_channel picture-final-tdp_channel report-tdp_channel all platform field synth synth-tdp_channel synth-dunleer_tdp floorplan-tdp_channel \
+	place-tdp_channel cts-tdp_channel grt-tdp_channel route-tdp_channel eco-tdp_channel finish-tdp_channel views-tdp_channel stage-report-tdp_channel rc-tdp_channel margins-tdp_channel \
 	check-floorplan test model bench clean FORCE
 
 all: place-tdp_channel
@@ -110,8 +110,7 @@ place-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 # Partition layout after placement
 # Each stage starts from the database of the one before, and a stamp of the
 # settings and scripts it reads.
-CTS_FILES = $(addprefix flow/tdp_channel/,route.mk pre_cts.tcl post_cts.tcl) \
-	constraints/tdp_channel.layout.sdc constraints/tdp_channel.func.sdc
+CTS_FILES = $(addprefix flow/tdp_channel/,route.mk pre_cts.tcl post_cts.tcl) constraints/tdp_channel.func.sdc
 $(CHANNEL_DIR)/cts.sha: FORCE
 	@$(STAMP) $@ $(CTS_FILES)
 $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CHANNEL_DIR)/cts.sha
@@ -168,16 +167,29 @@ finish-tdp_channel: $(FINAL_DIR)/tdp_channel.def
 VIEWS_DIR := $(abspath $(CHANNEL_DIR)/views)
 VIEW_CORNERS := slow typical fast
 $(CHANNEL_DIR)/views.sha: FORCE
-	@$(STAMP) $@ flow/tdp_channel/write_views.tcl constraints/tdp_channel.views.sdc constraints/tdp_channel.func.sdc
+	@$(STAMP) $@ flow/tdp_channel/views.mk flow/tdp_channel/write_views.tcl constraints/tdp_channel.views.sdc \
+		constraints/tdp_channel.func.sdc
 $(VIEWS_DIR)/tdp_channel.lef: $(FINAL_DIR)/tdp_channel.def $(CHANNEL_DIR)/views.sha
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 		$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/write_views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
 			VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) run > $(CHANNEL_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(CHANNEL_DIR)/views_$$corner.log; exit 1; }; \
-		grep -E "^(worst slack|write_views)" $(CHANNEL_DIR)/views_$$corner.log; \
+		grep -E "^write_views" $(CHANNEL_DIR)/views_$$corner.log; \
 	done
 views-tdp_channel: $(VIEWS_DIR)/tdp_channel.lef
+
+# Per-layer RC of the estimates against the routed extraction, and the slack
+# of every endpoint from the tree to the routed extraction
+rc-tdp_channel: $(FINAL_DIR)/tdp_channel.def
+	$(PYTHON) scripts/rc_correlation.py --rc $(PLATFORM_DIR)/setRC.tcl --def $(ORFS_RESULTS)/6_final.def \
+		--spef $(ORFS_RESULTS)/6_final.spef --table $(CHANNEL_DIR)/rc_correlation.rst \
+		--write-rc $(CHANNEL_DIR)/layer_rc.tcl
+margins-tdp_channel: $(FINAL_DIR)/tdp_channel.def
+	$(MAKE) stage-report-tdp_channel STAGE=4_cts
+	$(MAKE) stage-report-tdp_channel STAGE=6_final
+	$(PYTHON) scripts/stage_margins.py --tree $(CHANNEL_DIR)/endpoints_4_cts --routed $(CHANNEL_DIR)/endpoints_6_final \
+		--settings flow/tdp_channel/route.mk --table $(CHANNEL_DIR)/stage_margins.rst
 
 # Early sign-off on the placed DEF
 early-tdp_channel: $(ORFS_RESULTS)/3_place.odb
@@ -187,11 +199,12 @@ early-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(ORFS_RESULTS)/3_place.def \
 		--config flow/tdp_channel/config.mk --platform $(PLATFORM_DIR) \
-		--field-lef $(FIELD_LEF) --cell-lefs $(PLATFORM_DIR)/lef
+		--field-lef $(FIELD_LEF) --cell-lefs $(PLATFORM_DIR)/lef --project-root $(CURDIR)
 
 # Tests of the project's own checks
 test: $(PLATFORM_STAMP) $(FIELD_LEF)
 	$(PYTHON) tests/test_check_floorplan.py
+	$(PYTHON) tests/test_layout_scripts.py
 
 # Protocol models and the throughput bench
 model:
@@ -214,6 +227,13 @@ picture-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	convert runs/tdp_channel_place.png -resize 50% -colors 64 runs/tdp_channel_place.png
 
+# Picture of the routed partition
+picture-final-tdp_channel: $(FINAL_DIR)/tdp_channel.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(abspath $(FINAL_DIR)/tdp_channel.def) \
+	PICTURE_PNG=$(abspath runs/tdp_channel.png) PICTURE_RESOLUTION=0.25 \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert runs/tdp_channel.png -resize 50% -colors 64 runs/tdp_channel.png
+
 # Placed timing and congestion at the slow corner
 report-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 	$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/report_placed.tcl) RUN_LOG_NAME_STEM=3_report run \
@@ -233,4 +253,6 @@ ci-signoff-tdp_channel: $(FIELD_LEF)
 # Continuous integration, the README's test command
 ci:
 	$(PYTHON) scripts/run_ci.py
+include flow/dunleer_tdp/rules.mk
 include tools/equiv.mk
+include tools/checks.mk
