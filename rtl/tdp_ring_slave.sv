@@ -72,10 +72,14 @@ module tdp_ring_slave (
   assign answer_frame = {ring_node_id, answer_error ? KIND_ERROR : KIND_OK, cross_addr, answer_data};
 
   // Forward, drop a taken request or insert the answer
-  // The valid flag has no reset, so that frames go on unchanged while the node
-  // is in reset and the master retries its requests.
+  // Frames go on unchanged while the node is in reset, so that the master
+  // retries its requests.
   always_ff @(posedge ck_ring) begin
-    ring_out_valid <= send_answer || (ring_in_valid && !take);
+    if (!rst_n) begin
+      ring_out_valid <= ring_in_valid;
+    end else begin
+      ring_out_valid <= send_answer || (ring_in_valid && !take);
+    end
   end
 
   always_ff @(posedge ck_ring) begin

@@ -136,14 +136,16 @@ module tdp_wr_stage
 
   // Store each push in its FIFO entry
   // The entries keep the beat inverted as it arrives, so the SRAM takes it
-  // true from the flops' inverted outputs without an inverter.
+  // true from the flops' inverted outputs without an inverter. The free entry
+  // at the tail loads the pins in every cycle and the tail moves on only with a
+  // push, so that the push pin reaches flops alone and no clock gate enable.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_fifo
     logic         fill_clk;
     logic [255:0] entry_n;
 
     tdp_clock_gate u_fill_gate (
       .clk         (ck),
-      .enable      (phy_wr_valid && fill_select[slot]),
+      .enable      (fill_select[slot] && (fifo_count != 2'(DEPTH))),
       .test_enable (scan_en),
       .gated_clk   (fill_clk)
     );
