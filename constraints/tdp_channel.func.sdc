@@ -20,12 +20,21 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */tdp_tsv_field]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */tdp_tsv_field]
 
 # Scan held off in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# The hand-off views (tdp_channel.views.sdc) set tdp_scan_free, so that the
+# timing model keeps the scan arcs for the top's shift mode.
+if {![info exists ::tdp_scan_free]} {
+    # scan_en is low in every functional cycle
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports ck_core]
+# The hand-off views are written with no drivers (tdp_channel.views.sdc sets
+# tdp_views), because the top times the partition's ports with its own.
+if {![info exists ::tdp_views]} {
+    set data_inputs [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports ck_core]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers

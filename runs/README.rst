@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the partition or top flow that decided something. Timing is
 at the slow corner, setup with 27 ps of uncertainty, with ideal clocks before the
-clock tree. Area is that of the standard cells.
+clock tree. From the clock tree on, hold is at the fast corner. Area is that of the
+standard cells.
 
 =============================  =========  ========  ========  =========  ====================  ===  ==========
 run                            stage      WNS (ps)  TNS (ps)  hold (ps)  overflow              DRC  area (um2)
@@ -12,9 +13,19 @@ tdp_channel, first placement   placement  -209.8    -42,092   -8.5       13 % ov
 tdp_channel, second placement  placement  -161.5    -47,845   -8.1       13 % over, 442 % max  n/a  4,870
 tdp_channel, third placement   placement  -150.0    -46,680   -9.2       12 % over, 400 % max  n/a  4,870
 dunleer_tdp, first synthesis   synthesis  n/a       n/a       n/a        n/a                   n/a  5,027
+tdp_channel, fourth placement  placement  -265.9    -727      -9.1       12 % over, 402 % max  n/a  n/a
+tdp_channel, fifth placement   placement  -190.4    -2,250    -8.7       10 % over, 252 % max  n/a  n/a
+tdp_channel, sixth placement   placement  -54.3     -702      -7.5       none                  n/a  4,801
+tdp_channel, clock tree        CTS        -15.4     -16       -1.2       n/a                   n/a  5,087
+tdp_channel, global route      GRT        -3.3      -3        -0.3       none                  n/a  5,204
+tdp_channel, routed and ECO    sign-off   +0.9      0         +0.7       none                  0    5,236
+tdp_channel, port stage RTL    sign-off   -72.7     -417      +5.8       none                  0    5,566
 =============================  =========  ========  ========  =========  ====================  ===  ==========
 
 The records:
 
 * ``tdp_channel_place_1.rst``: first synthesis of both levels, the outline, and
   the three placements of the partition (``tdp_channel_place.png``).
+* ``tdp_channel_route_1.rst``: the pin windows and SRAM placement, the clock tree,
+  routing, the ECO, the hand-off views and the whole sign-off run of the
+  partition (``tdp_channel.png``).

@@ -13,7 +13,8 @@ UTILIZATION_TOLERANCE = 0.05
 GRID_UM = 6.0
 SRAM = "fakeram7_64x256"
 FIELD = "tdp_tsv_field"
-COLUMN_RANGE_UM = (15.0, 25.0)
+# The column between a PC's banks may differ from SRAM_COLUMN by the 0.432 um snap.
+COLUMN_TOLERANCE_UM = 0.5
 CHAIN_SPREAD = 0.10
 FACING = {0: "FN", 1: "N"}
 
@@ -77,6 +78,24 @@ def lef_obstruction_layers(path):
     if not obs:
         fail(f"{path}: no OBS section")
     return re.findall(r"LAYER\s+(\w+)", obs.group(1))
+
+
+def lef_pin_spans(path, macro):
+    # x spans of each signal pin of one macro, in its own coordinates
+    text = Path(path).read_text()
+    body = re.search(rf"^MACRO {macro}\s*$(.*?)^END {macro}\s*$", text, re.M | re.S)
+    if not body:
+        fail(f"{path}: no MACRO {macro}")
+    spans = {}
+    for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body.group(1), re.M | re.S):
+        if "USE POWER" in pin or "USE GROUND" in pin:
+            continue
+        xs = [float(v) for rect in re.findall(r"RECT\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+", pin)
+              for v in rect]
+        if not xs:
+            fail(f"{path}: pin {name} has no shape")
+        spans[name] = (min(xs), max(xs))
+    return spans
 
 
 def read_def(path):
@@ -230,13 +249,15 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--field-lef", required=True)
     parser.add_argument("--cell-lefs", required=True, help="folder of the platform's LEFs")
+    parser.add_argument("--project-root", default=".", help="the folder that PROJECT_ROOT names in the settings")
     args = parser.parse_args()
 
     for path in (args.def_file, args.config, args.field_lef):
         if not Path(path).exists():
             fail(f"{path} does not exist")
-    settings = read_settings(args.config, {"PLATFORM_DIR": args.platform})
-    for name in ("TARGET_UTILIZATION", "FIELD_KEEPOUT", "SRAM_HALO", "SCAN_CHAINS", "MAX_ROUTING_LAYER"):
+    settings = read_settings(args.config, {"PLATFORM_DIR": args.platform,
+                                           "PROJECT_ROOT": str(Path(args.project_root).resolve())})
+    for name in ("TARGET_UTILIZATION", "FIELD_KEEPOUT", "SRAM_HALO", "SRAM_COLUMN", "SCAN_CHAINS", "MAX_ROUTING_LAYER"):
         if name not in settings:
             fail(f"{args.config}: {name} is not set")
     print(f"check_floorplan: reading {args.def_file}", flush=True)
@@ -288,11 +309,26 @@ def main():
         west, east = srams[(pc, 0)], srams[(pc, 1)]
         gap = east[0] - west[2]
         facing = west[4] == FACING[0] and east[4] == FACING[1]
-        report.check(facing and abs(west[1] - east[1]) < 1e-6 and COLUMN_RANGE_UM[0] <= gap <= COLUMN_RANGE_UM[1],
+        column = float(settings["SRAM_COLUMN"])
+        report.check(facing and abs(west[1] - east[1]) < 1e-6 and abs(gap - column) <= COLUMN_TOLERANCE_UM,
                      f"PC{pc} SRAMs face each other ({west[4]}, {east[4]}) across {gap:.2f} um")
         half = (die[0] + die[2]) / 2
         in_half = west[0] >= half if pc else east[2] <= half
         report.check(in_half, f"PC{pc} SRAMs in the {'east' if pc else 'west'} half")
+
+    # Pins clear of the SRAMs and their halos
+    # Wires from a pin above or below an SRAM could only leave sideways in the
+    # strips around it, so the field's lane pins and the partition's pins keep
+    # to the spans between the SRAMs.
+    shadows = [(b[0] - halo, b[2] + halo) for b in srams.values()]
+    field_pins = lef_pin_spans(args.field_lef, FIELD)
+    above = sorted(name for name, (low, high) in field_pins.items()
+                   if any(low + field_box[0] < end and high + field_box[0] > start for start, end in shadows))
+    report.check(field_pins and not above,
+                 f"{len(field_pins)} field pins, {len(above)} above an SRAM{': ' + above[0] if above else ''}")
+    below = sorted(name for name, v in design["pins"].items()
+                   if v and any(start < v[0] < end for start, end in shadows))
+    report.check(not below, f"{len(below)} partition pins below an SRAM{': ' + below[0] if below else ''}")
 
     # Utilization of the free area
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, loc in design["components"].values()

@@ -54,6 +54,14 @@ lef = "build/tsv/tdp_tsv_field.lef"
 lib = { slow = "build/tsv/tdp_tsv_field_slow.lib", typical = "build/tsv/tdp_tsv_field_typical.lib", fast = "build/tsv/tdp_tsv_field_fast.lib" }
 model = ["sim/tdp_tsv_pkg.sv", "sim/tdp_tsv_field.sv"]
 
+# The repair select words (RSEL, WSEL) pack a 6-bit select into bits [8i+5:8i]
+# of each byte, and UNREP takes bits [8:0], so no register reads bits 6 and 7
+# of the upper three bytes.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 6 and 7 of bytes 1 to 3 are reserved in the repair select and UNREP words, which no register reads"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

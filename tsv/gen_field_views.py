@@ -3,21 +3,28 @@
 
 import argparse
 import csv
+import math
+import re
 import sys
 from pathlib import Path
 
 PITCH_UM = 6.0
 MACRO = "tdp_tsv_field"
 
-# Pins stand on M5 tracks (pitch 0.048 um, offset 0.012 um), five tracks apart,
-# under their own site column. A column of 24 sites then takes 5.76 of its 6 um.
-PIN_LAYER = "M5"
-TRACK_PITCH = 0.048
-TRACK_OFFSET = 0.012
-PIN_STEP_TRACKS = 5
-PIN_WIDTH = 0.024
+# Lane pins alternate between M3 and M5 on the partition's tracks, so that
+# neighbours on one layer stand two steps apart. Tracks count from the
+# partition's origin, not the field's.
+PIN_LAYERS = {
+    "M3": {"pitch": 0.036, "offset": 0.009, "width": 0.018},
+    "M5": {"pitch": 0.048, "offset": 0.012, "width": 0.024},
+}
+PIN_CYCLE = ["M5", "M3"]
 PIN_DEPTH = 0.192
 OBS_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
+
+# SRAM corners snap to this step in x, as in flow/tdp_channel/macros.tcl.
+SRAM_SNAP_UM = 0.432
+SRAM_MACRO = "fakeram7_64x256"
 
 # Supply pins are M5 bars between site columns, clear of the lane pins, so the
 # partition's M6 straps can drop onto them.
@@ -72,10 +79,72 @@ def read_map(path):
     return rows
 
 
-def pin_places(rows):
-    # Lay the pins under their site columns, west to east in map order
-    places = []
-    columns = {}
+def read_floorplan(config, sram_lef):
+    # Read the partition's floorplan settings and the SRAM width
+    settings = {}
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*\??=\s*([-\d.]+)\s*(?:#.*)?$", line)
+        if match:
+            settings[match.group(1)] = float(match.group(2))
+    for name in ("PARTITION_WIDTH", "FIELD_INSET", "SRAM_COLUMN", "SRAM_PAIR_INSET", "SRAM_HALO", "CORE_MARGIN",
+                 "STRAP_WIDTH", "STRAP_SPACING", "STRAP_PITCH", "STRAP_OFFSET"):
+        if name not in settings:
+            fail(f"{config}: {name} is not set")
+    size = re.search(rf"MACRO {SRAM_MACRO}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(sram_lef).read_text(), re.S)
+    if not size:
+        fail(f"{sram_lef}: no SIZE for {SRAM_MACRO}")
+    settings["SRAM_WIDTH"] = float(size.group(1))
+    return settings
+
+
+def snap(value, step):
+    return step * math.floor(value / step + 1e-6)
+
+
+def strap_shadows(settings, start, end):
+    # Spans that the M5 straps and their via stacks take, with room for a wire
+    clearance = 0.048
+    width = settings["STRAP_WIDTH"]
+    first = settings["CORE_MARGIN"] + settings["STRAP_OFFSET"]
+    pair = 2 * width + settings["STRAP_SPACING"]
+    shadows = []
+    x = first
+    while x - width / 2 < end:
+        if x + pair > start:
+            shadows.append((x - width / 2 - clearance, x - width / 2 + pair + clearance))
+        x += settings["STRAP_PITCH"]
+    return shadows
+
+
+def pin_windows(settings, field_x, field_width):
+    # Spans of the field's south edge that no SRAM with its halo shadows
+    # Each PC's pair stands at the west end of its half, as macros.tcl places it.
+    # The spans between the M5 straps are what is left for pins.
+    width = settings["PARTITION_WIDTH"]
+    sram = settings["SRAM_WIDTH"]
+    column = settings["SRAM_COLUMN"]
+    halo = settings["SRAM_HALO"]
+    half = width / 2
+    shadows = []
+    for pc in (0, 1):
+        pair_x = pc * half + settings["SRAM_PAIR_INSET"]
+        for x in (snap(pair_x, SRAM_SNAP_UM), snap(pair_x + sram + column, SRAM_SNAP_UM)):
+            shadows.append((x - halo, x + sram + halo))
+    shadows += strap_shadows(settings, field_x, field_x + field_width)
+    windows = []
+    left = field_x
+    for start, end in sorted(shadows):
+        if start > left:
+            windows.append((left, min(start, field_x + field_width)))
+        left = max(left, end)
+    if left < field_x + field_width:
+        windows.append((left, field_x + field_width))
+    return windows, shadows
+
+
+def pin_order(rows):
+    # Lane pins in map order, west to east, with ck between the two PCs
+    order = []
     previous = None
     for row in rows:
         if not row["pin"]:
@@ -84,35 +153,45 @@ def pin_places(rows):
         if previous is not None and column < previous:
             fail(f"pin {row['pin']} breaks the west-to-east order of the map")
         previous = column
-        slot = columns.get(column, 0)
-        columns[column] = slot + 1
-        x = column * PITCH_UM + TRACK_OFFSET + TRACK_PITCH * (2 + PIN_STEP_TRACKS * slot)
-        if x + PIN_WIDTH > (column + 1) * PITCH_UM:
-            fail(f"column {column} holds more pins than its 6 um take")
-        places.append((row["pin"], x))
-    return places
+        if order and row["pc"] == "1" and "ck" not in order:
+            order.append("ck")
+        order.append(row["pin"])
+    if "ck" not in order:
+        fail("the map holds no pins of PC1")
+    return order
 
 
-def clock_place(places, width):
-    # Put ck in the free gap nearest the middle of the edge
-    xs = sorted(x for _, x in places)
-    best = None
-    for left, right in zip(xs, xs[1:]):
-        middle = (left + right) / 2
-        if right - left < 4 * TRACK_PITCH:
-            continue
-        score = abs(middle - width / 2)
-        if best is None or score < best[0]:
-            best = (score, middle)
-    if best is None:
-        fail("no room for the clock pin")
-    track = round((best[1] - TRACK_OFFSET) / TRACK_PITCH)
-    return TRACK_OFFSET + TRACK_PITCH * track
+def pin_places(order, windows, field_x):
+    # Spread the pins evenly over the windows and snap each to its layer's track
+    total = sum(end - start for start, end in windows)
+    step = total / len(order)
+    places = []
+    last = {}
+    for index, name in enumerate(order):
+        along = (index + 0.5) * step
+        for start, end in windows:
+            if along <= end - start:
+                break
+            along -= end - start
+        layer = PIN_CYCLE[index % len(PIN_CYCLE)]
+        track = PIN_LAYERS[layer]
+        x = track["offset"] + track["pitch"] * round((start + along - track["offset"]) / track["pitch"])
+
+        # Keep a pin that snapped past its window's edge inside it
+        if x < start + track["width"]:
+            x += track["pitch"]
+        elif x > end - track["width"]:
+            x -= track["pitch"]
+        if not any(start + track["width"] <= x <= end - track["width"] for start, end in windows):
+            fail(f"pin {name} at x = {x:.3f} um fell out of its window")
+        if layer in last and x - last[layer] < 2 * track["pitch"]:
+            fail(f"pin {name} stands {x - last[layer]:.3f} um from its neighbour on {layer}")
+        last[layer] = x
+        places.append((name, layer, x - field_x))
+    return places, step
 
 
-def write_lef(path, rows, width, height):
-    places = pin_places(rows)
-    clock_x = clock_place(places, width)
+def write_lef(path, places, width, height):
     lines = [
         "# Generated by tsv/gen_field_views.py from tsv/tsv_map.csv; do not edit.",
         "VERSION 5.8 ;",
@@ -126,26 +205,27 @@ def write_lef(path, rows, width, height):
         "  SYMMETRY X Y ;",
     ]
 
-    def pin(name, direction, use, x):
+    for name, layer, x in places:
+        half = PIN_LAYERS[layer]["width"] / 2
+        if name == "ck":
+            direction, use = "INPUT", "CLOCK"
+        else:
+            direction, use = ("INPUT" if name.startswith("wr_") else "OUTPUT"), "SIGNAL"
         lines.extend([
             f"  PIN {name}",
             f"    DIRECTION {direction} ;",
             f"    USE {use} ;",
             "    PORT",
-            f"      LAYER {PIN_LAYER} ;",
-            f"        RECT {x - PIN_WIDTH / 2:.3f} 0.000 {x + PIN_WIDTH / 2:.3f} {PIN_DEPTH:.3f} ;",
+            f"      LAYER {layer} ;",
+            f"        RECT {x - half:.3f} 0.000 {x + half:.3f} {PIN_DEPTH:.3f} ;",
             "    END",
             f"  END {name}",
         ])
 
-    pin("ck", "INPUT", "CLOCK", clock_x)
-    for name, x in places:
-        pin(name, "INPUT" if name.startswith("wr_") else "OUTPUT", "SIGNAL", x)
-
     # Supply bars on column boundaries, VDD and VSS in turn
     for net, use, first in (("VDD", "POWER", 1), ("VSS", "GROUND", 2)):
         lines.extend([f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT",
-                      f"      LAYER {PIN_LAYER} ;"])
+                      "      LAYER M5 ;"])
         for boundary in range(first, int(width / PITCH_UM), 2):
             x = boundary * PITCH_UM
             lines.append(f"        RECT {x - SUPPLY_WIDTH / 2:.3f} {SUPPLY_BOTTOM:.3f} "
@@ -159,7 +239,6 @@ def write_lef(path, rows, width, height):
         lines.append(f"      RECT 0.000 0.000 {width:.3f} {height:.3f} ;")
     lines.extend(["  END", f"END {MACRO}", "", "END LIBRARY", ""])
     path.write_text("\n".join(lines))
-    return len(places)
 
 
 def table(name, values):
@@ -296,6 +375,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the TSV field's LEF and Liberty views.")
     parser.add_argument("--map", default="tsv/tsv_map.csv")
     parser.add_argument("--out", default="build/tsv")
+    parser.add_argument("--config", required=True, help="the partition's layout settings")
+    parser.add_argument("--sram-lef", required=True)
     args = parser.parse_args()
 
     rows = read_map(args.map)
@@ -304,10 +385,22 @@ def main():
     width, height = columns * PITCH_UM, site_rows * PITCH_UM
     log(f"{args.map}: {len(rows)} sites, {columns} x {site_rows}, outline {width:g} x {height:g} um")
 
+    # Find the pin windows beside the SRAMs
+    settings = read_floorplan(args.config, args.sram_lef)
+    field_x = (settings["PARTITION_WIDTH"] - width) / 2
+    if abs(field_x - settings["FIELD_INSET"]) > 1e-6:
+        fail(f"field at x = {field_x:g} um, not at the inset of {settings['FIELD_INSET']:g} um")
+    windows, _ = pin_windows(settings, field_x, width)
+    order = pin_order(rows)
+    places, step = pin_places(order, windows, field_x)
+    spans = ", ".join(f"{start:.3f}-{end:.3f}" for start, end in windows)
+    log(f"pin windows in partition x (um): {spans}")
+    log(f"{len(order)} pins at a step of {step:.3f} um, alternating {' and '.join(PIN_CYCLE)}")
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    pins = write_lef(out / f"{MACRO}.lef", rows, width, height)
-    log(f"wrote {out / (MACRO + '.lef')}: {pins} lane pins and ck on the south edge")
+    write_lef(out / f"{MACRO}.lef", places, width, height)
+    log(f"wrote {out / (MACRO + '.lef')}: {len(places) - 1} lane pins and ck on the south edge")
     for corner in CORNERS:
         target = out / f"{MACRO}_{corner}.lib"
         write_liberty(target, corner, rows)

@@ -38,10 +38,10 @@ puts [format "macros: keep-out (%.3f, %.3f) to (%.3f, %.3f)" $x1 $y1 $x2 $y2]
 
 # Place each PC's SRAM pair
 # Bank 0 stands west, mirrored so that its pins face east, and bank 1 east with
-# its pins facing west, across the column that holds the bank mux and encoders.
-# The pair is centred in its PC's half and stands in the logic band below the
-# keep-out. Corners snap to 0.432 um in x (sites and M5 tracks) and 2.16 um in y
-# (rows and M4 tracks).
+# its pins facing west, across the column that holds the write path. The pair
+# stands at the west end of its PC's half, in the logic band below the keep-out,
+# and the read path fills the rest of the half. Corners snap to 0.432 um in x
+# (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
 set column $::env(SRAM_COLUMN)
 set halo $::env(SRAM_HALO)
 set logic_top [expr {$field_y - $keepout}]
@@ -57,8 +57,7 @@ foreach inst [$block getInsts] {
     set sram_width [expr {double([$master getWidth]) / $dbu}]
     set sram_height [expr {double([$master getHeight]) / $dbu}]
     set half [expr {$die_width / 2}]
-    set pair_width [expr {2 * $sram_width + $column}]
-    set pair_x [expr {$pc * $half + ($half - $pair_width) / 2}]
+    set pair_x [expr {$pc * $half + $::env(SRAM_PAIR_INSET)}]
     set lowest [expr {2.16 * ceil(($core_bottom + $halo) / 2.16)}]
     set y [expr {max($lowest, [snap [expr {($logic_top - $sram_height) / 2}] 2.16])}]
     if {$y + $sram_height + $halo > $logic_top + 1e-6} {

@@ -58,12 +58,14 @@ if {$field_height == 0.0} {
 # keep-out grows in steps of 6 um. Take the step whose utilization is nearest
 # the target, among those where an SRAM with its halos and a 2.16 um snap fits
 # into the band. The band of the field, its keep-out and the strips beside them
-# holds no rows, so all of it is lost to the cells.
+# holds no rows, so all of it is lost to the cells. The cell area is taken with
+# the growth that taps and the placement's repair bring, since the floorplan
+# check holds the placed partition to the target.
 set width $::env(PARTITION_WIDTH)
 set inset $::env(FIELD_INSET)
 set keepout $::env(FIELD_KEEPOUT)
 set target $::env(TARGET_UTILIZATION)
-set core_margin 0.54
+set core_margin $::env(CORE_MARGIN)
 set least_band [expr {2.16 * ceil(($core_margin + $halo) / 2.16) + $sram_height + $halo}]
 set best {}
 for {set field_y 6} {$field_y < 600} {incr field_y 6} {
@@ -72,7 +74,7 @@ for {set field_y 6} {$field_y < 600} {incr field_y 6} {
         continue
     }
     set free_area [expr {$width * $logic_band - $sram_area}]
-    set utilization [expr {$cell_area / $free_area}]
+    set utilization [expr {$cell_area * $::env(PLACED_AREA_GROWTH) / $free_area}]
     if {$best eq "" || abs($utilization - $target) < abs([lindex $best 1] - $target)} {
         set best [list $field_y $utilization $free_area]
     }
@@ -87,7 +89,7 @@ puts [format "outline: %d cells, %.1f um2 with scan flops" $cell_count $cell_are
 puts [format "outline: %d SRAMs, %.1f um2 with %.1f um halos" $sram_count $sram_area $halo]
 puts [format "outline: field at y = %d um, logic band %.1f um, target %.0f%%" $field_y \
     [expr {$field_y - $keepout}] [expr {100 * $target}]]
-puts [format "outline: %.0f x %.0f um, free area %.1f um2, utilization %.1f%%" \
+puts [format "outline: %.0f x %.0f um, free area %.1f um2, placed utilization %.1f%% expected" \
     $width $height $free_area [expr {100 * $utilization}]]
 
 # Core inside the die by two rows and ten sites

@@ -1,0 +1,3 @@
+# Repair margins of the stage margin test
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
