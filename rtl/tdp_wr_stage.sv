@@ -139,13 +139,14 @@ module tdp_wr_stage
   // true from the flops' inverted outputs without an inverter. The free entry
   // at the tail loads the pins in every cycle and the tail moves on only with a
   // push, so that the push pin reaches flops alone and no clock gate enable.
+  // A full FIFO lends its head entry to the tail in the cycle the head leaves.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_fifo
     logic         fill_clk;
     logic [255:0] entry_n;
 
     tdp_clock_gate u_fill_gate (
       .clk         (ck),
-      .enable      (fill_select[slot] && (fifo_count != 2'(DEPTH))),
+      .enable      (fill_select[slot] && ((fifo_count != 2'(DEPTH)) || write_retire)),
       .test_enable (scan_en),
       .gated_clk   (fill_clk)
     );
