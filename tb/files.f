@@ -1,4 +1,5 @@
 rtl/tdp_pkg.sv
+rtl/tdp_phy_stage.sv
 rtl/dunleer_tdp.sv
 rtl/tdp_channel.sv
 rtl/tdp_channel_regs.sv

@@ -42,5 +42,6 @@ for run in "${runs[@]}"; do
   [ "$last" = "BENCH PASS" ] && ! grep -q '%Error' "$out/logs/$name.log" || status=1
   printf '%-28s %-24s %6s s\n' "$name" "${last:-no verdict}" "$(tail -n 1 "$out/logs/$name.time")"
 done
+tail -q -n 1 $out/logs/*.time | awk '{ total += $1 } END { printf "%-53s %6.2f s\n", "all runs", total }'
 grep -h '^FIGURE' $out/logs/*.log
 exit $status
