@@ -80,7 +80,9 @@ synth: synth-tdp_channel synth-dunleer_tdp
 # Partition layout through placement
 ORFS_WORK := $(abspath $(CHANNEL_DIR)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tdp_channel/base
-ORFS = $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
+# Pin the layout to its own cores, clear of the top's flow (cores 9 to 14)
+CHANNEL_CPUS ?= 0-7
+ORFS = taskset -c $(CHANNEL_CPUS) $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/tdp_channel/config.mk) WORK_HOME=$(ORFS_WORK) \
 	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FIELD_DIR=$(abspath $(FIELD_DIR)) \
 	NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
@@ -206,11 +208,11 @@ test: $(PLATFORM_STAMP) $(FIELD_LEF)
 	$(PYTHON) tests/test_check_floorplan.py
 	$(PYTHON) tests/test_layout_scripts.py
 
-# Protocol models and the throughput bench
+# Reference model tests and the testbench
 model:
-	@if [ -x model/run.sh ]; then model/run.sh; else echo "model: no model/run.sh yet"; exit 1; fi
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 bench:
-	@if [ -x tb/run.sh ]; then tb/run.sh; else echo "bench: no tb/run.sh yet"; exit 1; fi
+	tb/run.sh
 
 clean:
 	rm -rf $(CHANNEL_DIR) $(TOP_DIR) $(FIELD_DIR) $(BUILD)/platform

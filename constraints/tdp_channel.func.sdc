@@ -42,9 +42,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival ck_core]
 
 # PHY ports
-# The phy_* pins run straight through the spine to the top's PHY ports, so each
-# gets the top's 410 ps plus the spine wire: up to 900 um repeated at about
-# 0.33 ps/um, 300 ps.
+# Each phy_* pin meets a flop of the top's port stage at the spine end, through
+# up to 930 um of repeated wire. The partition keeps a small fixed share of
+# 172 ps, so the top has 710 ps for its flop and that wire.
 set phy_inputs [get_ports {phy_wr_valid* phy_wr_data*}]
 set phy_outputs [get_ports {phy_wr_ready* phy_rd_valid* phy_rd_data* phy_rd_poison*}]
 set_input_delay {*}$outside -max 710 $phy_inputs

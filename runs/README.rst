@@ -20,6 +20,10 @@ tdp_channel, clock tree        CTS        -15.4     -16       -1.2       n/a    
 tdp_channel, global route      GRT        -3.3      -3        -0.3       none                  n/a  5,204
 tdp_channel, routed and ECO    sign-off   +0.9      0         +0.7       none                  0    5,236
 tdp_channel, port stage RTL    sign-off   -72.7     -417      +5.8       none                  0    5,566
+tdp_channel, push on flops     placement  -260.0    -3,658    -6.6       23 edges, 1 track     n/a  5,150
+tdp_channel, push on flops     CTS        +3.2      0         -8.7       n/a                   n/a  5,502
+tdp_channel, push on flops     GRT        +5.3      0         -8.1       25 edges, 1 track     n/a  5,617
+tdp_channel, push on flops     sign-off   +6.9      0         +1.5       none                  0    5,620
 =============================  =========  ========  ========  =========  ====================  ===  ==========
 
 The records:
@@ -28,4 +32,7 @@ The records:
   the three placements of the partition (``tdp_channel_place.png``).
 * ``tdp_channel_route_1.rst``: the pin windows and SRAM placement, the clock tree,
   routing, the ECO, the hand-off views and the whole sign-off run of the
-  partition (``tdp_channel.png``).
+  partition.
+* ``tdp_channel_route_2.rst``: the layout of the RTL with the push pin on flops,
+  the ECO's hold steps at the write FIFO, the PHY budgets and the whole sign-off
+  run (``tdp_channel.png``, ``tdp_channel_signoff.txt``).

@@ -16,7 +16,7 @@ name = "shift"
 sdc = ["constraints/tdp_channel.shift.sdc"]
 
 # staging SRAM: the kit ships an empty stub, so the project's model stands in
-# PHY side: the top's 410 ps outside plus up to 300 ps of spine wire to the top's pins
+# PHY side: the top's port stage flop and up to 930 um of spine wire, 710 ps
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]

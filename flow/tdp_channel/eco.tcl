@@ -39,10 +39,137 @@ proc cell_states {block} {
     return $states
 }
 
+# Swap buffers on late paths to LVT where hold is to spare
+# The hold buffers placed on estimates before routing leave some write data
+# inputs with over 10 ps of hold slack and no setup margin, and the repair
+# swaps none of them. Clock buffers are left alone.
+proc swap_spare_hold {setup_margin hold_spare} {
+    set swapped 0
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![regexp {^(BUFx\w+)_ASAP7_75t_R$} $master -> base]} {
+            continue
+        }
+        set out [get_pins -of_objects $inst -filter "direction == output"]
+        if {[sta::is_clock $out]} {
+            continue
+        }
+        set setup [get_property $out slack_max]
+        if {$setup >= $setup_margin || [get_property $out slack_min] < $hold_spare} {
+            continue
+        }
+        replace_cell $inst ${base}_ASAP7_75t_L
+        if {[get_property $out slack_min] < 0} {
+            replace_cell $inst $master
+        } else {
+            incr swapped
+        }
+    }
+    puts "eco: $swapped buffers swapped to LVT"
+}
+
+# Slack around a group of cells
+# Each output pin counts the worst path through it, so the group's outputs
+# stand for every path that a change of its cells can move.
+proc local_slack {cells} {
+    set setup inf
+    set hold inf
+    foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    list $setup $hold
+}
+
+# Other sizes and flavours of a cell, from the libraries in use
+proc cell_choices {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^([A-Z0-9]+)x\d+f?_ASAP7_75t_[RL]$} $master -> base]} {
+        return $master
+    }
+    set names {}
+    foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${base}x\\d+f?_ASAP7_75t_\[RL\]\$" $name] && ![get_property $lib_cell dont_use]} {
+            lappend names $name
+        }
+    }
+    lsort -unique $names
+}
+
+# Cells of the earliest path into a register pin, from the register back
+# Each step takes the input with the least hold slack, up to a port or a register.
+proc hold_path_cells {pin depth} {
+    set register [get_cells -of_objects $pin]
+    set cells [list $register]
+    for {set step 0} {$step < $depth} {incr step} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+            break
+        }
+        lappend cells $cell
+        set pin {}
+        set worst inf
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set slack [get_property $input slack_min]
+            if {$slack < $worst} {
+                set worst $slack
+                set pin $input
+            }
+        }
+        if {$pin eq ""} {
+            break
+        }
+    }
+    return $cells
+}
+
+# Resize the cells of each path that still misses hold
+# Hold buffers cost the write FIFO's tail select and count about twice their
+# hold gain in setup, which they cannot spare, while the register's own size
+# and flavour move its hold time by up to 6 ps. The register and the cells
+# before it are tried in turn, each keeping the choice with the best of setup
+# above the margin and hold over the whole group. Of the choices within 0.2 ps
+# of the best, the smallest is kept, so that no input buffer grows for nothing.
+proc resize_hold_ends {setup_margin depth} {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set cells [hold_path_cells $pin $depth]
+        foreach cell $cells {
+            set tried {}
+            foreach master [cell_choices $cell] {
+                replace_cell $cell $master
+                lassign [local_slack $cells] setup hold
+                set area [get_property [lindex [get_lib_cells */$master] 0] area]
+                lappend tried [list [expr {min($setup - $setup_margin, $hold)}] $area $master]
+            }
+            set top [lindex [lsort -real -decreasing -index 0 $tried] 0 0]
+            set near {}
+            foreach choice $tried {
+                if {[lindex $choice 0] >= $top - 0.2} {
+                    lappend near $choice
+                }
+            }
+            replace_cell $cell [lindex [lsort -real -index 1 $near] 0 2]
+        }
+        lassign [local_slack $cells] setup hold
+        puts [format "eco: %s through %s, setup %.1f, hold %.1f ps" [get_full_name $pin] \
+            [join [lmap cell $cells {get_property $cell ref_name}] ", "] $setup $hold]
+    }
+}
+
 # Repair on the extraction, then route again what changed
 # Setup aims at 10 ps and hold at 0 ps, because on the PHY input paths this
-# extraction reads setup about 3 ps better and hold about 5 ps worse than
-# sign-off does.
+# extraction and sign-off differ by up to 3 ps in setup and 5 ps in hold. The
+# paths resized for hold keep 4 ps of setup, as their two readings agree within
+# 2 ps.
 # Setup repair first swaps threshold voltages alone, then may size and buffer,
 # but never swaps pins or removes buffers, so that every net it touches
 # belongs to a changed, moved or new cell. The fill
@@ -55,6 +182,8 @@ proc eco_round {block round} {
         -setup_margin 10 -verbose
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin 10 -verbose
     repair_timing -hold -hold_margin 0 -verbose
+    swap_spare_hold 10 10
+    resize_hold_ends 4 4
     detailed_placement
     filler_placement $::env(FILL_CELLS)
     check_placement
