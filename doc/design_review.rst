@@ -76,16 +76,17 @@ the design, or the reason for none, and the test or run that covers it.
      - serious
      - The field obstructs M1 to M5 only, and every third M6 track is blocked over the whole
        partition.
-     - scripts/check_floorplan.py (field layers, M6 blockage), and the partition's global-route
-       overflow (not yet run)
+     - scripts/check_floorplan.py (field layers, M6 blockage), and the partition's global route
+       (no edge over capacity) and detailed route (no violation), run tdp_channel route 2
    * - DR8
      - With both SRAMs of a PC facing one way, the outer SRAM's 521 pins faced the inner one's
        M1 to M4 obstruction and had too few M6 tracks to escape.
      - serious
      - Each PC's two SRAMs face each other across a column of about 20 um that holds the bank
        mux and the encoders.
-     - scripts/check_floorplan.py (macro orientation), and the partition's global-route
-       overflow (not yet run)
+     - scripts/check_floorplan.py (macro orientation), and the partition's global route (no edge
+       over capacity), run tdp_channel route 2. The pair's column grew to 48 um, and the lane
+       pins stand only where no SRAM shadows them.
    * - DR9
      - A partition width off the 6 um grid put the fields of channels 1 to 3 off the die's TSV
        grid, and the field with its keep-out spilled into the top's channels.
@@ -162,7 +163,8 @@ A second review of the plan found five more cases.
      - The top's IR check had no current for the partitions, so it checked the top's 1.5% with
        only the top's own cells drawing current.
      - serious
-     - not built yet
-     - The plan states the rule. The top's IR run loads each partition's supply pins with that
-       partition's measured power, including 12 mW of SRAMs.
-     - the top's IR run (not built yet)
+     - fixed in the rule, run pending
+     - The top's IR check takes each partition's power from the partition's own whole sign-off
+       run (45.1 mW, of which 12 mW are its SRAMs, run tdp_channel route 2), and the top's run
+       needs that run to have passed.
+     - sign-off's ir check of the top

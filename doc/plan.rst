@@ -134,7 +134,9 @@ entries. The credit for the next cycle is given when
   an entry whose pop has not come.
 
 The bound uses the credit due now rather than the push itself, so that the push pin, at the end of
-a long spine wire, reaches only the FIFO's clock-gate enables and count. With beats and commands at
+a long spine wire, reaches only the FIFO's count and tail select. The free entry at the tail loads
+the pins in every cycle, and the tail moves on only with a push, so no clock-gate enable hangs on
+the push pin (a first layout with the push on the fill gates' enables missed setup by 72.7 ps). With beats and commands at
 one a cycle the bound holds at every credit, also after a bank conflict, so the sustained rate is
 one beat a cycle.
 
@@ -519,9 +521,9 @@ input is bounded by one core period (0.909 ns).
 
 The specification's static IR drop of 2.5% per rail is split between the levels, because their
 drops add: 1.0% inside the partition from its M6 pins, and 1.5% in the top from its bumps to the
-partitions' pins. Each SRAM is taken at 3 mW, 12 mW per partition. The top's IR run must load
-each partition's supply pins with that partition's measured power, including its 12 mW of SRAMs.
-That run is not built yet.
+partitions' pins. Each SRAM is taken at 3 mW, 12 mW per partition. The top's IR check loads each
+partition's supply pins with that partition's power from its own whole sign-off run (45.1 mW,
+12 mW of it SRAMs, run tdp_channel route 2).
 
 Sizes and margins
 -----------------
@@ -655,12 +657,16 @@ so every channel has the same latency. One stage per PC (`tdp_phy_stage`) stands
 end and splits every PHY path in two:
 
 * From the port to the stage, the 420 ps covers about 520 um at 0.8 ps/um.
-* From the stage to the partition's flops, a whole cycle is left: 882 ps less 50 of OCV and skew,
-  80 of clock-to-output and 20 of setup, or about 730 ps and 910 um.
+* From the stage to the partition's pins, a cycle less the partition's own share is left. The
+  partition keeps 172 ps at its PHY pins (710 ps outside in its constraints), and its routed
+  layout uses nearly all of it: the inputs leave 6.9 ps and the outputs 43 ps at sign-off (run
+  tdp_channel route 2). The wire then gets about 580 ps, after 80 ps for the stage flop and about
+  50 ps of skew, which is about 725 um at 0.8 ps/um.
 
-The two spans cover about 1,400 um, against the longest path of 930 um. The partition takes its
-write pins straight into the FIFO entries and their clock-gate enables, and drives its read and
-credit pins straight from flops, so its side of the span is wire. Capture to PHY output becomes 4
+The far PCs stand up to 930 um from their spine end, so their wires must run faster than the first
+placement's 0.8 ps/um (on the upper layers) or their stages must stand nearer to them. The top's
+routed timing decides this, and runs/ records it. The partition takes its write pins straight into
+flops and drives its read and credit pins straight from flops. Capture to PHY output becomes 4
 to 6 cycles and the write side uses the credit handshake described under "Write FIFO and credits".
 
 The command inputs have 909 - 27 - 365 = 517 ps to reach the sequencer at the west end, next to
@@ -669,20 +675,20 @@ their pins. The ring ports have 5.0 ns outside on a 10 ns clock.
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's height is set from the first synthesis so that cells fill 47% of the area left
+The partition's height is set from the synthesized netlist so that cells fill 47% of the area left
 after the SRAMs, their halos, the field and its keep-out. The band below the keep-out must hold an
-SRAM with 2 um halos (50.8 um), which puts the smallest height at 152 + 50.8 um, rounded up to 204
-um on the 6 um grid. At 336 x 204 um the area left is 68,544 - 50,464 (field and keep-out, 332 x
-152 um) - 7,569 (four SRAMs with halos) = 10,511 um2. Reaching 47% there needs 4,940 um2 of cells.
-The estimate of 3,800 to 4,600 um2 gives 36% to 44% at that outline. If the first synthesis
-confirms it, the outline stays at its smallest and the shortfall is recorded as a miss with its
-figure, because the width is fixed by the field and the height by the SRAMs. A larger synthesis
-result raises the height until cells fill 47%.
+SRAM with 1 um halos, and the field's corner stays on the 6 um grid, so the band grows in 6 um
+steps. The outline script counts flops at the size of their scan twins and allows 7% for taps and
+repair. On the current RTL it chooses 336 x 210 um (a 56 um band), where cells fill 43.7% at
+placement and 47.6% after routing (run tdp_channel route 2). The 50 um band would have placed at
+52.8%.
 
 M6 and routing
 ~~~~~~~~~~~~~~
 
-At 204 um the partition has about 3,190 M6 tracks (0.064 um pitch), of which about 1,060 are
-blocked for the die's buses. The field obstructs M1 to M5 only, so the blocked third and the
-partition's M6 straps both fit over it. The partition's global-route overflow confirms this
-(not yet run).
+At 210 um the partition has 3,281 M6 tracks (0.064 um pitch), of which every third one (1,093) is
+removed for the die's buses. The field obstructs M1 to M5 only, so the blocked third and the
+partition's M6 straps both fit over it. Global routing shows no edge over capacity and detailed
+routing leaves no violation (run tdp_channel route 2). The lane pins of the field and the
+partition's own pins stand only where no SRAM shadows them, which removed the congestion that the
+first placements showed in the keep-out (402% peak).
