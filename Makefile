@@ -25,7 +25,7 @@ SYNTH_CELL_LIBS = $(foreach vt,$(VTS), \
 SYNTH_DONT_USE = $(shell sed -n 's/^export DONT_USE_CELLS = //p' $(PLATFORM_DIR)/config.mk)
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: early-tdp_channel picture-tdp_channel picture-final-tdp_channel report-tdp_channel all platform field synth synth-tdp_channel synth-dunleer_tdp floorplan-tdp_channel \
+.PHONY: signoff ci ci-signoff-dunleer_tdp ci-signoff-tdp_channel early-dunleer_tdp early-tdp_channel picture-tdp_channel picture-final-tdp_channel report-tdp_channel all platform field synth synth-tdp_channel synth-dunleer_tdp floorplan-tdp_channel \
 	place-tdp_channel cts-tdp_channel grt-tdp_channel route-tdp_channel eco-tdp_channel finish-tdp_channel views-tdp_channel stage-report-tdp_channel rc-tdp_channel margins-tdp_channel \
 	check-floorplan test model bench clean FORCE
 
@@ -258,3 +258,18 @@ ci:
 include flow/dunleer_tdp/rules.mk
 include tools/equiv.mk
 include tools/checks.mk
+
+# Whole sign-off of both levels from a clean checkout, then the project's own checks
+# Every step runs even after a failure, so one call lists all the open work.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory views-tdp_channel || failed="$$failed partition-layout"; \
+	signoff run signoff/tdp_channel.toml --out $(CHANNEL_DIR)/so_full || failed="$$failed tdp_channel"; \
+	$(MAKE) --no-print-directory finish-dunleer_tdp || failed="$$failed top-layout"; \
+	signoff run signoff/dunleer_tdp.toml --out $(TOP_DIR)/so_full || failed="$$failed dunleer_tdp"; \
+	for check in rc-tdp_channel margins-tdp_channel scan-shift-tdp_channel scan-shift-dunleer_tdp \
+		xcheck flat-timing; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: open:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check pass"
