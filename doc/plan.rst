@@ -19,6 +19,9 @@ interface". This plan does not repeat its tables. It explains how the design mee
 derives the sizes and margins that the floorplan and the timing rest on. Figures that have not
 been measured yet are marked planned or estimated.
 
+The RTL is frozen at commit f36d140. A later RTL change needs a reason from a sign-off report, a
+review or a failing test, and its commit names that reason.
+
 Data flow
 ---------
 
