@@ -20,7 +20,9 @@ derives the sizes and margins that the floorplan and the timing rest on. Figures
 been measured yet are marked planned or estimated.
 
 The RTL is frozen at commit f36d140. A later RTL change needs a reason from a sign-off report, a
-review or a failing test, and its commit names that reason.
+review or a failing test, and its commit names that reason. The top's routed setup misses on the
+spine stages of its far channels (run dunleer_tdp route 1) are the first such reason in view: one
+more spine stage on their slot controls and read reports would close them.
 
 Data flow
 ---------
