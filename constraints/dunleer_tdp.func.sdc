@@ -55,6 +55,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # shift mode times them at its own period.
 set_false_path -to [get_ports scan_out*]
 
+# The scan inputs reach only scan inputs of flops, in the top and inside the
+# partitions, whose muxes select D while scan_en is held low here; the shift
+# mode times them at its own period.
+set_false_path -from [get_ports scan_in*]
+
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_frame* ring_node_id*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_frame*}]

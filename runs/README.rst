@@ -20,6 +20,11 @@ tdp_channel, clock tree        CTS        -15.4     -16       -1.2       n/a    
 tdp_channel, global route      GRT        -3.3      -3        -0.3       none                  n/a  5,204
 tdp_channel, routed and ECO    sign-off   +0.9      0         +0.7       none                  0    5,236
 tdp_channel, port stage RTL    sign-off   -72.7     -417      +5.8       none                  0    5,566
+dunleer_tdp, port stage tree   CTS        -453.8    -54,916   -132.1     n/a                   n/a  n/a
+dunleer_tdp, port stage route  route      -209.2    -7,882    +3.9       none                  0    18,410
+dunleer_tdp, routed and ECO    ECO        -202.2    -2,713    +4.0       none                  0    18,410
+dunleer_tdp, slack sign-off    sign-off   -218.8    -2,683    +4.7       none                  0    18,410
+dunleer_tdp, port buffer ECO   ECO        -202.3    -2,716    +5.7       none                  0    18,668
 tdp_channel, push on flops     placement  -260.0    -3,658    -6.6       23 edges, 1 track     n/a  5,150
 tdp_channel, push on flops     CTS        +3.2      0         -8.7       n/a                   n/a  5,502
 tdp_channel, push on flops     GRT        +5.3      0         -8.1       25 edges, 1 track     n/a  5,617

@@ -13,13 +13,19 @@ export PLATFORM_DIR = $(TOP_PLATFORM_DIR)
 export SDC_FILE = $(TOP_SDC)
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 
-# Libraries at the slow corner
+# Libraries at the slow corner, and both corners for repair
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_PARTITION_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_PARTITION_FAST_LIB)
 
-# Partition abstract
+# Partition abstract and layout
+#   The partition's GDS holds the SRAM stub and the TSV field as empty cells.
 export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
 export ADDITIONAL_LIBS = $(TOP_PARTITION_LIB)
+export ADDITIONAL_GDS = $(TOP_PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*|tdp_tsv_field
 
 # Routing layers of the top
 include $(TOP_PLATFORM_DIR)/levels/dunleer_tdp.mk
@@ -27,6 +33,7 @@ include $(TOP_PLATFORM_DIR)/levels/dunleer_tdp.mk
 # Floorplan
 #   DIE_AREA, CORE_AREA and the row origins come from floorplan_size.tcl.
 include $(TOP_FLOORPLAN_MK)
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)place_partitions.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)place_top_pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)tapcell.tcl
@@ -34,15 +41,25 @@ export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
 export MAKE_TRACKS = $(TOP_PLATFORM_DIR)/levels/dunleer_tdp.make_tracks.tcl
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)top_logic_region.tcl
+#   The top logic and each channel's PHY stage get regions of their own.
+export TOP_FLOW_DIR
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_pre.tcl
+export PHY_STAGE_DENSITY = 0.35
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# PHY wires
-#   The repeaters of the PHY wires are planned after global placement and
-#   stand in for port buffers, so the flow adds none of its own.
+# PHY wires and scan chains
+#   The repeaters of the wires between the PHY stage and the partitions are
+#   planned after global placement, and the chains are stitched by location.
+#   The PHY stage stands at the ports, so the flow adds no port buffers.
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)phy_repeaters.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_post.tcl
 export PHY_REPEATER_CELL = BUFx8_ASAP7_75t_L
 export PHY_REPEATER_PITCH = 120
+export SCAN_CHAINS = 32
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finish
+include $(TOP_FLOW_DIR)route.mk

@@ -79,6 +79,22 @@ if { $row_pitch - $width > 10.0 } {
 # Put the TSV site centres on the die grid (3 + 6k) in x
 set site_x [expr { fmod($field_x + 0.5 * $tsv_pitch, $tsv_pitch) }]
 set column_x [expr { $edge_margin + fmod(0.5 * $tsv_pitch - $site_x - $edge_margin + 100 * $tsv_pitch, $tsv_pitch) }]
+
+# Put the partitions' pins on the top's vertical tracks
+#   The partition's M1, M3 and M5 pins stand on its own tracks, 0.036 and
+#   0.048 um apart, so its origin must fall on a multiple of 0.144 um as well
+#   as on the TSV grid.
+set track_period 0.144
+proc off_period { value period } {
+  set phase [expr { fmod($value + 1e-6, $period) }]
+  return [expr { $phase > 2e-6 }]
+}
+while { [off_period $column_x $track_period] } {
+  set column_x [expr { $column_x + $tsv_pitch }]
+}
+if { [off_period $row_pitch $track_period] } {
+  error "partition pitch $row_pitch um is off the $track_period um track period"
+}
 set die_width [expr { 2 * $column_x + ($columns - 1) * $row_pitch + $width }]
 
 # Spine height needed by its wires

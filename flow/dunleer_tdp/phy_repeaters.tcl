@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeater_cell $::env(PHY_REPEATER_CELL)
 set repeater_pitch $::env(PHY_REPEATER_PITCH)
+set repeater_lead 2.0
 
 proc terminal_center { terminal } {
   set box [$terminal getBBox]
@@ -48,7 +49,8 @@ foreach inst [$block getInsts] {
 # Remove the chains that timing-driven placement left on the PHY wires
 #   Those chains of small cells are slower per um than strong buffers at
 #   an even pitch along the wire's path. Each wire is joined straight from its
-#   partition pin to its port again, then planned below.
+#   partition pin to its PHY stage flop again, then planned below. Inverters
+#   stay, since taking one out would flip the bit.
 proc strip_chain { partition_pin } {
   set drives [$partition_pin isOutputSignal]
   set previous [[$partition_pin getInst] getName]
@@ -59,11 +61,11 @@ proc strip_chain { partition_pin } {
       expr { [[$iterm getInst] getName] eq $previous ? [continue] : $iterm }
     }]
     if { [llength $others] != 1 } {
-      return 0
+      break
     }
     set inst [[lindex $others 0] getInst]
-    if { ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] } {
-      return 0
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      break
     }
     lappend chain $inst
     set previous [$inst getName]
@@ -100,6 +102,8 @@ foreach net [$block getNets] {
 puts "phy_repeaters: removed $stripped cells from the PHY wires"
 
 # Insert the repeaters from driver to load
+#   Wires with more than one load, such as the read valid that the top also
+#   registers, are left to the resizer.
 set inserted 0
 set index 0
 set total_length 0.0
@@ -120,14 +124,28 @@ foreach partition_pin $wires {
     set first_axis x
   }
   set length [expr { abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) }]
-  set count [expr { int(ceil($length / $repeater_pitch)) - 1 }]
   set total_length [expr { $total_length + $length }]
-  set step [expr { $length / ($count + 1) }]
+
+  # Space the repeaters evenly along the path
+  #   A PHY stage flop is too weak for a whole pitch of wire, so a wire that
+  #   it drives gets its first repeater right beside it.
+  set start 0.0
+  set distances {}
+  if { ![$partition_pin isOutputSignal] } {
+    set start [expr { min($repeater_lead, $length / 2) }]
+    lappend distances $start
+  }
+  set count [expr { int(ceil(($length - $start) / $repeater_pitch)) - 1 }]
+  set step [expr { ($length - $start) / ($count + 1) }]
+  for {set k 1} {$k <= $count} {incr k} {
+    lappend distances [expr { $start + $k * $step }]
+  }
   set current $net
   set repeaters {}
-  for {set k 1} {$k <= $count} {incr k} {
-    set point [path_point $from $to [expr { $k * $step }] $first_axis]
-    set name "phy_repeater_${index}_$k"
+  set k 0
+  foreach distance $distances {
+    set point [path_point $from $to $distance $first_axis]
+    set name "phy_repeater_${index}_[incr k]"
     insert_buffer -net [$current getName] -buffer_cell $repeater_cell -location $point \
       -buffer_name $name -net_name "${name}_net"
     set repeater ""
@@ -156,5 +174,5 @@ foreach partition_pin $wires {
   }
   incr index
 }
-puts [format "phy_repeaters: %d %s on %d PHY wires of %.0f um in all, about %s um apart" \
+puts [format "phy_repeaters: %d %s on %d partition PHY wires of %.0f um in all, about %s um apart" \
   $inserted $repeater_cell $index $total_length $repeater_pitch]

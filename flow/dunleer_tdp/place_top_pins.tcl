@@ -26,7 +26,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Sort PHY pins by channel and by the x of the partition pin they meet
+# Sort PHY pins by channel and by the x of the partition pin that they serve
+#   Each port meets its partition pin through the PHY stage, and the
+#   partition's data and read valid pins carry the inverted bit.
+set partition_bus_names {
+  phy_wr_valid phy_wr_valid phy_wr_data phy_wr_data_n phy_wr_ready phy_wr_ready
+  phy_rd_valid phy_rd_valid_n phy_rd_data phy_rd_data_n phy_rd_poison phy_rd_poison_n
+}
 set phy_pins [dict create]
 set other_pins {}
 foreach bterm [$block getBTerms] {
@@ -41,9 +47,10 @@ foreach bterm [$block getBTerms] {
   set per_channel [expr { [dict get $bus_width $bus] / 8 }]
   set channel [expr { $bit / $per_channel }]
   set local_bit [expr { $bit % $per_channel }]
-  set iterm [[dict get $partitions $channel] findITerm "$bus\[$local_bit\]"]
+  set partition_bus [dict get $partition_bus_names $bus]
+  set iterm [[dict get $partitions $channel] findITerm "$partition_bus\[$local_bit\]"]
   if { $iterm eq "NULL" } {
-    error "partition of channel $channel has no pin $bus\[$local_bit\]"
+    error "partition of channel $channel has no pin $partition_bus\[$local_bit\]"
   }
   set box [[$iterm getMTerm] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]

@@ -1,0 +1,25 @@
+# dunleer_tdp settings after placement
+
+# Constraints, which post_cts.tcl and eco.tcl read again with the tree built
+export TOP_CONSTRAINTS = $(TOP_SDC)
+
+# Clock tree
+#   ck_core is balanced over the top's flops and the eight partition clock
+#   pins, each counted with the insertion delay of its timing view. Timing is
+#   repaired only once the constraints are read again over the tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 30 -repair_clock_nets \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed routing, M2 to M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final report
+#   The platform gives M8 and M9 no resistance, which stops the report's
+#   grid analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)layer_rc.tcl
