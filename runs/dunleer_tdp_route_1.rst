@@ -213,6 +213,10 @@ gatesim        FAIL      0 of 20 (see below)
 crossings      FAIL      114 unlisted crossings (see below)
 =============  ========  ==================================================
 
+Of the timing sessions, func at TT had ended, with setup and hold met (worst
+hold +19.4 ps). The slow and fast sessions, and the layout, power, IR, DRC and
+LVS checks, were still running.
+
 gatesim fails on the synthesized netlist as well as on the final one, in the
 partitions' own assertions, from random and all-ones start states::
 
