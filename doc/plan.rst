@@ -505,12 +505,13 @@ straps.
 Top
 ~~~
 
-The top is a 2:1 rectangle of about 1,362 x 684 um (planned). The north row (R0) holds channels 0
+The top is a 2:1 rectangle of 1,398 x 702 um (run dunleer_tdp route 1). The north row (R0) holds channels 0
 to 3 west to east and the south row (MX, mirrored) channels 4 to 7, so every partition's pins face
 the spine. The channels between partitions are 6 um wide (at most 10 um), for a partition pitch of
-342 um. The rows are placed so that every site of all eight fields falls on one die-wide 6 um
-grid, and the spine's height is adjusted by up to 6 um to achieve it. The spine, about 276 um
-high, carries the PHY wires to the west end (channels 0, 1, 4 and 5) and the east end (channels 2,
+342 um, and the first column starts at x = 18 um, because a partition origin must fall on the
+top's M3 and M5 tracks (a multiple of 0.144 um) as well as on the TSV grid. The rows are placed so
+that every site of all eight fields falls on one die-wide 6 um grid, and the spine's height is
+adjusted by up to 6 um to achieve it. The spine, 270 um high, carries the PHY wires to the west end (channels 0, 1, 4 and 5) and the east end (channels 2,
 3, 6 and 7), and the slot, register and error buses of every partition. The common logic sits at
 the spine's west end next to the command, ring, clock, reset and scan pins. The top routes M1 to
 M7, carries power on M8 and M9 from bump points on M9, and reaches each partition's M6 supply
