@@ -20,9 +20,18 @@ derives the sizes and margins that the floorplan and the timing rest on. Figures
 been measured yet are marked planned or estimated.
 
 The RTL is frozen at commit f36d140. A later RTL change needs a reason from a sign-off report, a
-review or a failing test, and its commit names that reason. The top's routed setup misses on the
-spine stages of its far channels (run dunleer_tdp route 1) are the first such reason in view: one
-more spine stage on their slot controls and read reports would close them.
+review or a failing test, and its commit names that reason. Changes since the freeze:
+
+* The partition's interface assertions count only from the first reset of eight cycles. Reason:
+  sign-off's gate-level runs of the top from random starts failed (0 of 20), because the
+  partitions' inputs and reset come from top registers that still hold their start values for
+  up to three cycles; a register can pull the partition's reset low for those cycles, which the
+  assertions took for a reset. The netlists are unchanged: the counter behind this feeds only
+  the assertions, and synthesis drops it.
+
+The top's routed setup misses on the spine stages of its far channels (run dunleer_tdp route 1)
+are being worked in the layout first (repeaters and register placement), since the wires, not
+the stages, were found to be at fault.
 
 Data flow
 ---------

@@ -111,12 +111,23 @@ module tdp_rd_align
   assign err_ue = !port_errors_n[1];
   assign err_par = !port_errors_n[0];
 
+  // Assertions count from the first reset of eight cycles. Before it the
+  // state is arbitrary, and so are the inputs, whose registers upstream may
+  // still hold their start values; those can pull rst_n low for a few
+  // cycles only, not for eight.
+  logic [3:0] reset_cycles = 4'd0;
+  always_ff @(posedge ck) begin
+    if ((rst_n == 1'b0) && (reset_cycles != 4'd8)) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Beats never meet in the hold stages
-  hold1_free: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  hold1_free: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !insert[1] || !hold2_valid);
-  port_free: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  port_free: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !insert[0] || !hold1_valid);
-  align_legal: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  align_legal: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !check_valid || (check_align != 2'd3));
 
 endmodule

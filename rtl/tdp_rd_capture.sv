@@ -83,7 +83,18 @@ module tdp_rd_capture
     assign lane_fail[lane] = compare_valid && (capture_lane[lane] != pattern_bit(compare_pattern, 1'(lane % 2)));
   end
 
-  capture_align_legal: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  // Assertions count from the first reset of eight cycles. Before it the
+  // state is arbitrary, and so are the inputs, whose registers upstream may
+  // still hold their start values; those can pull rst_n low for a few
+  // cycles only, not for eight.
+  logic [3:0] reset_cycles = 4'd0;
+  always_ff @(posedge ck) begin
+    if ((rst_n == 1'b0) && (reset_cycles != 4'd8)) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  capture_align_legal: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !slot_rd_cap || lt_mode || (slot_rd_align != 2'd3));
 
 endmodule

@@ -66,9 +66,20 @@ module tdp_wr_encode
   assign slot_poison = stage_poison[0];
   assign slot_word = stage_word[0];
 
+  // Assertions count from the first reset of eight cycles. Before it the
+  // state is arbitrary, and so are the inputs, whose registers upstream may
+  // still hold their start values; those can pull rst_n low for a few
+  // cycles only, not for eight.
+  logic [3:0] reset_cycles = 4'd0;
+  always_ff @(posedge ck) begin
+    if ((rst_n == 1'b0) && (reset_cycles != 4'd8)) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Two words never share a slot
   for (genvar stage = 0; stage < 2; stage++) begin : g_check
-    single_word: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+    single_word: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
       !insert_data[stage] || (stage_word[stage + 1] == '0));
   end
 

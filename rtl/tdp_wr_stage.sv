@@ -187,22 +187,33 @@ module tdp_wr_stage
   assign credit = !credit_n;
   assign phy_wr_ready = credit;
 
+  // Assertions count from the first reset of eight cycles. Before it the
+  // state is arbitrary, and so are the inputs, whose registers upstream may
+  // still hold their start values; those can pull rst_n low for a few
+  // cycles only, not for eight.
+  logic [3:0] reset_cycles = 4'd0;
+  always_ff @(posedge ck) begin
+    if ((rst_n == 1'b0) && (reset_cycles != 4'd8)) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Interface invariants
-  pop_entry_order: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  pop_entry_order: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !slot_wr_pop || (slot_wr_entry == write_entry + ahead_count[6:0]));
-  pop_kind_legal: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  pop_kind_legal: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !slot_wr_pop || (slot_wr_kind != 2'd3));
-  pop_align_legal: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  pop_align_legal: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !pop_slot_next || (slot_wr_align != 2'd3));
-  ahead_in_range: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  ahead_in_range: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !slot_wr_pop || (ahead_count != 16'sh7FFF));
-  stall_never_late: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  stall_never_late: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !write_stall || !beat_late);
-  push_has_credit: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  push_has_credit: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !phy_wr_valid || credit_due);
-  fifo_no_overflow: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  fifo_no_overflow: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     !phy_wr_valid || write_retire || (fifo_count != 2'(DEPTH)));
-  staging_no_overflow: assert property (@(posedge ck) disable iff (rst_n !== 1'b1)
+  staging_no_overflow: assert property (@(posedge ck) disable iff ((rst_n !== 1'b1) || (reset_cycles != 4'd8))
     held_count <= 17'sd128);
 
 endmodule
