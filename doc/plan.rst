@@ -30,8 +30,10 @@ review or a failing test, and its commit names that reason. Changes since the fr
   the assertions, and synthesis drops it.
 
 The top's routed setup misses on the spine stages of its far channels (run dunleer_tdp route 1)
-are being worked in the layout first (repeaters and register placement), since the wires, not
-the stages, were found to be at fault.
+were closed in the layout, with no RTL change: the wires, not the stages, were at fault (buffer
+chains left where placement had last seen them, and small buffers on 1,100 um wires). Run
+dunleer_tdp route 2 gives the spine's long wires a BUFx8 every 120 um, as the PHY wires have,
+and places the read-report registers 30% of the way from the slot sequencer to their partition.
 
 Data flow
 ---------
@@ -679,8 +681,11 @@ end and splits every PHY path in two:
   50 ps of skew, which is about 725 um at 0.8 ps/um.
 
 The far PCs stand up to 930 um from their spine end, so their wires must run faster than the first
-placement's 0.8 ps/um (on the upper layers) or their stages must stand nearer to them. The top's
-routed timing decides this, and runs/ records it. The partition takes its write pins straight into
+placement's 0.8 ps/um (on the upper layers) or their stages must stand nearer to them. Routed
+and extracted, the BUFx8 chain runs at about 0.46 ps/um at SS (55 ps a 120 um step), so the far
+PCs' 930 um take about 430 ps, within the 580 ps; the placement estimate reads 0.76 ps/um for the
+same chain (run dunleer_tdp route 2). The spine's slot, register and report wires get the same
+repeaters. The partition takes its write pins straight into
 flops and drives its read and credit pins straight from flops. Capture to PHY output becomes 4
 to 6 cycles and the write side uses the credit handshake described under "Write FIFO and credits".
 

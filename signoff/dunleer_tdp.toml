@@ -62,6 +62,7 @@ model = ["sim/tdp_tsv_pkg.sv", "sim/tdp_tsv_field.sv"]
 name = "tdp_channel"
 lef = "build/tdp_channel/views/tdp_channel.lef"
 gds = "build/tdp_channel/final/tdp_channel.gds"
+report = "build/tdp_channel/so_full/report.json"
 lib = { slow = "build/tdp_channel/views/tdp_channel_slow.lib", typical = "build/tdp_channel/views/tdp_channel_typical.lib", fast = "build/tdp_channel/views/tdp_channel_fast.lib" }
 
 # scan lockup latches, added with the chains

@@ -5,6 +5,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
+# Rename nets that carry a port's name without its port
+#   The chains leave each partition's scan_out for a lockup latch, and the
+#   port moves to the chain's last flop. The partition's net kept the port's
+#   name once placement had taken out the buffers between them, so the
+#   written netlist joined it to the port: two drivers on each scan_out, and
+#   a false difference in sign-off's equivalence. The layout is unchanged.
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if { $bterm ne "NULL" && [$bterm getNet] ne $net } {
+    $net rename "[$net getName]_inner"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed off their port's name"
+
 # Extract, then read the constraints again on the extraction
 #   The SPEF is read a second time because a load set in the SDC is timed
 #   wrongly until then.
@@ -91,6 +107,66 @@ proc buffer_ports_at_logic { block } {
   puts "eco: $count port buffers added"
 }
 
+# Take back hold buffers that cost setup
+#   Hold repair pads each PHY input for the fast corner, where a buffer
+#   delays 2.4 times less than at the slow corner, and from a few rounds
+#   it can leave more than the window needs: in the first layout with spine
+#   repeaters, ten buffers on a channel 7 input left hold 193 ps to spare at
+#   SS and setup 30 ps short. Setup repair does not remove hold buffers. So,
+#   on each path that misses setup, the hold buffers are taken out one by
+#   one from the register end while hold at the endpoint stays within its
+#   margin at every corner; the last one that would break it goes back.
+#   The nets that join again are routed again.
+set ::trimmed_nets {}
+proc trim_hold_buffers { hold_margin } {
+  set block [ord::get_db_block]
+  set removed 0
+  set restored 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -quiet -of_objects $pin]
+      if { $inst ne "" && [string match hold* [get_full_name $inst]]
+           && [get_property $pin direction] eq "input" } {
+        lappend buffers [get_full_name $inst]
+      }
+    }
+    foreach name [lreverse $buffers] {
+      if { [get_property $endpoint slack_max] >= 0 } {
+        break
+      }
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if { [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0 } {
+        break
+      }
+      set load ""
+      foreach iterm [$out_net getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          set load $iterm
+        }
+      }
+      set master [[$inst getMaster] getName]
+      set location [lmap v [$inst getLocation] { expr { $v / double([$block getDbUnitsPerMicron]) } }]
+      remove_buffers $name
+      set net [$load getNet]
+      if { [get_property $endpoint slack_min] < $hold_margin } {
+        insert_buffer -net [$net getName] -buffer_cell $master -location $location \
+          -buffer_name "${name}_back" -net_name "${name}_back_net"
+        lappend ::trimmed_nets [$net getName]
+        incr restored
+        break
+      }
+      lappend ::trimmed_nets [$net getName]
+      incr removed
+    }
+  }
+  puts "eco: $removed hold buffers taken out of paths that miss setup, $restored put back"
+}
+
 # Repair on the extraction, then route again what changed
 #   Setup repair sizes and buffers but swaps no pins and removes no buffers,
 #   so that every net it touches ends at a changed, moved or new cell. The
@@ -104,6 +180,7 @@ proc eco_round { block round } {
   }
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin 5 -verbose
   repair_timing -hold -hold_margin 2 -verbose
+  trim_hold_buffers 2
   detailed_placement
   filler_placement $::env(FILL_CELLS)
   check_placement
@@ -121,6 +198,13 @@ proc eco_round { block round } {
       }
     }
   }
+  foreach name $::trimmed_nets {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      dict set touched $name $net
+    }
+  }
+  set ::trimmed_nets {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
@@ -134,6 +218,25 @@ proc eco_round { block round } {
   global_connect
   read_extraction 5_4_eco_$round
 }
+
+# Free the planned repeaters for the repair
+#   They were held through placement, the tree and global routing so that
+#   the resizer kept their even pitch. Routed, a few of them carry detours:
+#   on one channel 1 PHY wire each 120 um step took 120 ps instead of 55.
+#   Setup repair may now size those up or add to them; it removes none.
+set freed 0
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+  }
+}
+puts "eco: $freed held nets freed for the repair"
 
 # Run rounds until setup and hold pass on the extraction
 set_dont_use $::env(DONT_USE_CELLS)

@@ -172,20 +172,57 @@ proc new_net { block name } {
 # Stitch each chain: partition, lockup latch, top flops, scan_out
 #   The latch, open while ck_core is low, holds the partition's bit for half
 #   a cycle, since the partition's flops and the top's sit on different trees.
-#   It stands beside the chain's first top flop, so that the long wire from
-#   the partition comes before it and may borrow into the open phase. Chain
+#   It stands beside the chain's first top flop, near the partition. Chain
 #   31 runs from the far east channel to the ring node at the west end, so
 #   its latch stands a third of the way, and the wire after it is bounded by
 #   the crossing's one core period.
 set ck_core [[$block findBTerm ck_core] getNet]
+
+# Begin each chain at the top flop nearest its partition
+#   The functional mode times the scan links at the full clock too. Most top
+#   flops stand at the spine's two ends, so a chain of a middle channel
+#   would reach its first flop from the partition over up to 1,300 um
+#   through the latch, which missed by 82 ps in the first layout with spine
+#   repeaters. The nearest flop, most often a spine stage beside the
+#   partition's pins, takes the latch's short hop instead, and the long hop
+#   after it runs between two flops of one tree, with repeaters.
+set nearest {}
+set taken {}
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+  set start [dict get $starts $chain]
+  set best ""
+  set best_distance 0
+  foreach flop $core_flops {
+    set inst [lindex $flop 0]
+    if { [dict exists $taken $inst] || [first_stage $inst] } {
+      continue
+    }
+    set gap [distance [lrange $flop 1 2] $start]
+    if { $best eq "" || $gap < $best_distance } {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  dict set taken $best 1
+  dict set nearest $chain $best
+}
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+  dict set members $chain [lmap flop [dict get $members $chain] {
+    expr { [dict exists $taken [lindex $flop 0]] ? [continue] : $flop }
+  }]
+}
+
+set ::lockup_nets {}
 set lengths {}
 set new_links 0
 set new_taps 0
 set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set tap_distance [expr { 15 * $dbu }]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set start [dict get $starts $chain]
   set order [snake [dict get $members $chain] $start]
+  if { [dict exists $nearest $chain] } {
+    set order [concat [list [dict get $nearest $chain]] $order]
+  }
   if { [first_stage [lindex $order end]] } {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
@@ -238,17 +275,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
   connect_held [$latch findITerm D] $partition_net
+  lappend ::lockup_nets [$partition_net getName]
   [$latch findITerm CLK] connect $ck_core
   set net [new_net $block "scan_lockup_${chain}_q"]
   [$latch findITerm Q] connect $net
 
   # Link the flops, then the port
-  #   A flop that drives a held PHY wire reaches a far next flop through a
-  #   buffer of its own, so that the repairs can buffer the scan wire.
+  #   A flop that drives a held wire (a PHY or spine wire with planned
+  #   repeaters) reaches its next flop through a buffer of its own, so that
+  #   the repairs can buffer a far scan wire and pad a near one for hold:
+  #   with near flops joined straight to the held wire, hold repair could
+  #   not reach eight scan inputs in the first layout with spine repeaters.
   set previous ""
   foreach inst $order {
-    if { $previous ne "" && [$net isDoNotTouch]
-         && [distance [center $previous] [center $inst]] > $tap_distance } {
+    if { $previous ne "" && [$net isDoNotTouch] } {
       set tap [odb::dbInst_create $block $tap_master "scan_tap_[incr new_taps]"]
       $tap setLocation {*}[center $previous]
       $tap setPlacementStatus PLACED
@@ -280,13 +320,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [llength $order]
   puts "scan_stitch: chain $chain from channel [expr { $chain / 4 }], lockup latch, [llength $order] top flops, last [[lindex $order end] getName]"
 }
-puts "scan_stitch: $new_taps scan taps on held PHY wires"
+puts "scan_stitch: $new_taps scan taps on held wires"
 puts "scan_stitch: $chains chains with [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]] to [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]] ck_core flops and [lindex $lengths end] ck_ring flops"
-
-# Buffer scan_en
-#   Its case analysis keeps the resizer off its net, so the analysis is lifted
-#   while the tree is built.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
