@@ -69,7 +69,9 @@ the design, or the reason for none, and the test or run that covers it.
        to 300 ps. Each path now has the port budget up to the stage and a whole cycle from the
        stage to the partition. Reads leave the top at t + 15, capture to output is 4 to 6 cycles,
        and the partition's `phy_wr_ready` became a credit for a push two cycles later.
-     - the top's placed timing of the PHY paths (not yet run with the stage)
+     - the top's whole sign-off run (run dunleer_tdp route 2): the stage-to-partition wires and
+       the PHY outputs meet; 185 of 4,112 PHY inputs of the east-end channels miss their budget
+       by up to 9.3 ps at SS, between their hold padding and setup (listed as pending)
    * - DR7
      - The field's view obstructed M6 over most of the partition's height, leaving fewer M6
        tracks than the third owed to the die's cross-quadrant buses.

@@ -6,30 +6,41 @@ at the slow corner, setup with 27 ps of uncertainty, with ideal clocks before th
 clock tree. From the clock tree on, hold is at the fast corner. Area is that of the
 standard cells.
 
-=============================  =========  ========  ========  =========  ====================  ===  ==========
-run                            stage      WNS (ps)  TNS (ps)  hold (ps)  overflow              DRC  area (um2)
-=============================  =========  ========  ========  =========  ====================  ===  ==========
-tdp_channel, first placement   placement  -209.8    -42,092   -8.5       13 % over, 358 % max  n/a  4,890
-tdp_channel, second placement  placement  -161.5    -47,845   -8.1       13 % over, 442 % max  n/a  4,870
-tdp_channel, third placement   placement  -150.0    -46,680   -9.2       12 % over, 400 % max  n/a  4,870
-dunleer_tdp, first synthesis   synthesis  n/a       n/a       n/a        n/a                   n/a  5,027
-tdp_channel, fourth placement  placement  -265.9    -727      -9.1       12 % over, 402 % max  n/a  n/a
-tdp_channel, fifth placement   placement  -190.4    -2,250    -8.7       10 % over, 252 % max  n/a  n/a
-tdp_channel, sixth placement   placement  -54.3     -702      -7.5       none                  n/a  4,801
-tdp_channel, clock tree        CTS        -15.4     -16       -1.2       n/a                   n/a  5,087
-tdp_channel, global route      GRT        -3.3      -3        -0.3       none                  n/a  5,204
-tdp_channel, routed and ECO    sign-off   +0.9      0         +0.7       none                  0    5,236
-tdp_channel, port stage RTL    sign-off   -72.7     -417      +5.8       none                  0    5,566
-dunleer_tdp, port stage tree   CTS        -453.8    -54,916   -132.1     n/a                   n/a  n/a
-dunleer_tdp, port stage route  route      -209.2    -7,882    +3.9       none                  0    18,410
-dunleer_tdp, routed and ECO    ECO        -202.2    -2,713    +4.0       none                  0    18,410
-dunleer_tdp, slack sign-off    sign-off   -218.8    -2,683    +4.7       none                  0    18,410
-dunleer_tdp, port buffer ECO   ECO        -202.3    -2,716    +5.7       none                  0    18,668
-tdp_channel, push on flops     placement  -260.0    -3,658    -6.6       23 edges, 1 track     n/a  5,150
-tdp_channel, push on flops     CTS        +3.2      0         -8.7       n/a                   n/a  5,502
-tdp_channel, push on flops     GRT        +5.3      0         -8.1       25 edges, 1 track     n/a  5,617
-tdp_channel, push on flops     sign-off   +6.9      0         +1.5       none                  0    5,620
-=============================  =========  ========  ========  =========  ====================  ===  ==========
+=============================  =========  ========  ========  =========  ====================  =====  ==========
+run                            stage      WNS (ps)  TNS (ps)  hold (ps)  overflow              DRC    area (um2)
+=============================  =========  ========  ========  =========  ====================  =====  ==========
+tdp_channel, first placement   placement  -209.8    -42,092   -8.5       13 % over, 358 % max  n/a    4,890
+tdp_channel, second placement  placement  -161.5    -47,845   -8.1       13 % over, 442 % max  n/a    4,870
+tdp_channel, third placement   placement  -150.0    -46,680   -9.2       12 % over, 400 % max  n/a    4,870
+dunleer_tdp, first synthesis   synthesis  n/a       n/a       n/a        n/a                   n/a    5,027
+tdp_channel, fourth placement  placement  -265.9    -727      -9.1       12 % over, 402 % max  n/a    n/a
+tdp_channel, fifth placement   placement  -190.4    -2,250    -8.7       10 % over, 252 % max  n/a    n/a
+tdp_channel, sixth placement   placement  -54.3     -702      -7.5       none                  n/a    4,801
+tdp_channel, clock tree        CTS        -15.4     -16       -1.2       n/a                   n/a    5,087
+tdp_channel, global route      GRT        -3.3      -3        -0.3       none                  n/a    5,204
+tdp_channel, routed and ECO    sign-off   +0.9      0         +0.7       none                  0      5,236
+tdp_channel, port stage RTL    sign-off   -72.7     -417      +5.8       none                  0      5,566
+dunleer_tdp, port stage tree   CTS        -453.8    -54,916   -132.1     n/a                   n/a    n/a
+dunleer_tdp, port stage route  route      -209.2    -7,882    +3.9       none                  0      18,410
+dunleer_tdp, routed and ECO    ECO        -202.2    -2,713    +4.0       none                  0      18,410
+dunleer_tdp, slack sign-off    sign-off   -218.8    -2,683    +4.7       none                  0      18,410
+dunleer_tdp, port buffer ECO   ECO        -202.3    -2,716    +5.7       none                  0      18,668
+tdp_channel, push on flops     placement  -260.0    -3,658    -6.6       23 edges, 1 track     n/a    5,150
+tdp_channel, push on flops     CTS        +3.2      0         -8.7       n/a                   n/a    5,502
+tdp_channel, push on flops     GRT        +5.3      0         -8.1       25 edges, 1 track     n/a    5,617
+tdp_channel, push on flops     sign-off   +6.9      0         +1.5       none                  0      5,620
+dunleer_tdp, spine repeaters   ECO        -145.3    -2,271    -20.5      none                  0      n/a
+dunleer_tdp, report regs 25%   ECO        -95.5     -672      -17.4      none                  0      n/a
+dunleer_tdp, useful skew       ECO        -71.9     -231      -8.7       none                  0      n/a
+dunleer_tdp, scan repeaters    ECO        -82.3     -615      +10.5      none                  0      n/a
+dunleer_tdp, chains near       route      -68.9     -207      +2.3       none                  0      n/a
+dunleer_tdp, repeaters freed   ECO        0.0       0         +10.9      none                  0      18,798
+dunleer_tdp, repeaters freed   sign-off   -11.4     -499      +9.1       none                  2,097  18,798
+=============================  =========  ========  ========  =========  ====================  =====  ==========
+
+The DRC column counts the router's violations, and in the last row the kit's deck's
+markers in the windows that sign-off sampled (1,988 of 9,940), all of one rule (M5.W.3, see
+``dunleer_tdp_route_2.rst``).
 
 The records:
 
@@ -41,3 +52,10 @@ The records:
 * ``tdp_channel_route_2.rst``: the layout of the RTL with the push pin on flops,
   the ECO's hold steps at the write FIFO, the PHY budgets and the whole sign-off
   run (``tdp_channel.png``, ``tdp_channel_signoff.txt``).
+* ``dunleer_tdp_place.rst``: the top's first placement, its floorplan and the
+  PHY wire measurement that led to the port stage (``dunleer_tdp_place.png``).
+* ``dunleer_tdp_route_1.rst``: the top with the port stage through scan, the
+  clock tree, routing and GDS, and its first sign-off of slack.
+* ``dunleer_tdp_route_2.rst``: the top's spine wires, scan links and timing ECO,
+  from -218.8 ps to -11.4 ps at sign-off, and its whole sign-off run
+  (``dunleer_tdp.png``, ``dunleer_tdp_signoff.txt``).

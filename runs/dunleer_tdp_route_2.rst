@@ -1,5 +1,5 @@
 dunleer_tdp spine wires, scan links and the timing ECO
-=====================================================
+======================================================
 
 This record follows ``dunleer_tdp_route_1.rst``. That layout missed setup by
 218.8 ps on 78 spine endpoints of the far channels at sign-off, and the
@@ -128,3 +128,76 @@ Most hold buffers pad the PHY inputs: with 5% derates on a tree some 850 ps
 deep and no common path credited between a port's reference register and
 its capture register, each input needs about 130 ps more at SS and 95 ps at
 FF, within a setup window of about 370 ps.
+
+Whole sign-off run
+------------------
+
+The partition's whole run was repeated first, since the top's levels check
+needs it on the current RTL: SIGNOFF PASS, with the same figures as before
+(``tdp_channel_signoff.txt``). The top's whole run (excerpt in
+``dunleer_tdp_signoff.txt``) reads the layout of commit 01b0050. A first
+attempt, on the layout before the ECO renamed the partitions' scan_out nets,
+found them joined to the ports by name (structure, equiv, rtl and crossings
+failed), and was then stopped by the machine's memory limit when one process
+of the run reached 44.7 GB. The run recorded here had 40 GB of swap added
+beside the 47 GB of memory, and had not ended when this record was written:
+the verdicts below are those it had given after 2 h 40 min.
+
+=============  ========  ==================================================
+check          verdict   note
+=============  ========  ==================================================
+lock, size     PASS
+structure      PASS      32 listed latches, the scan lockups
+design, bench  PASS
+coverage       PASS
+equiv, rtl     PASS      with scan_en = 0
+gatesim        PASS      20 of 20
+mutants        PASS      the same four survivors as before, with reasons
+placement      PASS
+lvs            PASS      metal and vias traced to the cells' pins
+parasitics     PASS
+electrical     PASS      every port now meets a buffer
+corners        PASS
+power          PASS      each partition counts with its own run's 45.07 mW
+slack          FAIL      setup at SS in func, see below; hold and the
+                         other corners and modes pass (hold +9.1 ps at FF)
+drc            FAIL      M5.W.3, see below
+crossings      PASS      in a run of its own on the same layout
+ir, grid,      none yet  still running when this record was written
+routing, ...
+=============  ========  ==================================================
+
+Setup at SS in func misses on 191 of 43,885 endpoints, by 0.50 ns in all:
+
+* 185 PHY inputs of the east-end channels (2, 3, 6 and 7, 93 of them on
+  channel 3 PC0), up to -9.3 ps. Hold repair pads each input for the fast
+  corner, and on these the padding leaves the slow corner's setup a few ps
+  short. The flow's extraction read them at 0 ps or better.
+* 6 register-bus paths from ``u_reg_bus`` to the column registers of column
+  3, up to -11.4 ps.
+
+The flow's extraction reads these paths about 11 ps better than sign-off, and
+its ECO aimed at 5 ps. The next step is the same ECO aiming at about 20 ps,
+with the hold-buffer trim held to sign-off's hold margin; it was not run
+here, because a whole sign-off run of the top takes about two and a half
+hours on this machine.
+
+DRC fails on one rule in the windows that the deck sampled (1,988 of 9,940):
+2,097 markers of M5.W.3 ("M5 horizontal width may not be an even integer
+multiple of its minimum width"). Each is a 0.096 x 0.288 um M5 patch inside a
+partition, on the TSV sites' 6 um grid: the M5 landing of a via from the
+partition's M6 straps down to the field's M5 supply bars, which the field
+view draws 0.096 um wide (twice the minimum). The field cell itself is empty
+in the GDS, so only the patch remains. The partition's own whole run found
+no M5.W.3 marker in its 143 sampled windows of 714, though the field covers
+two thirds of the partition; whether the patches arise only in the top's
+merge was not settled here. A field supply bar of an odd multiple of the
+minimum width, in the field view generator, with a new layout of both
+levels, would remove them if they come from the partition's grid.
+
+The project's own checks on this layout: the scan shift of all 32 chains
+passes (85,724 flops through both levels' final netlists), and flat timing
+of both netlists with each copy's parasitics (OpenSTA, one session a mode and
+corner) reads -13.1 ps of setup at SS in func, which fails like sign-off's
+slack, and passes hold at FF in func (+8.4 ps) and both checks in shift
+(+363.0 ps setup, +8.4 ps hold).
