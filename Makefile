@@ -179,9 +179,12 @@ finish-tdp_channel: $(FINAL_DIR)/tdp_channel.def $(FINAL_DIR)/tdp_channel.gds
 # The top reads them from build/tdp_channel/views.
 VIEWS_DIR := $(abspath $(CHANNEL_DIR)/views)
 VIEW_CORNERS := slow typical fast
+# Cut the abstract's M6 supply straps into 10.8 um segments, one top M7 strap
+# pitch, with the cuts between the top's M7 straps for every partition column.
+SUPPLY_PIN_CUTS := --first 1.08 --pitch 10.8
 $(CHANNEL_DIR)/views.sha: FORCE
 	@$(STAMP) $@ flow/tdp_channel/views.mk flow/tdp_channel/write_views.tcl constraints/tdp_channel.views.sdc \
-		constraints/tdp_channel.func.sdc
+		constraints/tdp_channel.func.sdc flow/tdp_channel/split_supply_pins.py $(SUPPLY_PIN_CUTS)
 $(VIEWS_DIR)/tdp_channel.lef: $(FINAL_DIR)/tdp_channel.def $(CHANNEL_DIR)/views.sha
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -190,6 +193,7 @@ $(VIEWS_DIR)/tdp_channel.lef: $(FINAL_DIR)/tdp_channel.def $(CHANNEL_DIR)/views.
 			|| { tail -20 $(CHANNEL_DIR)/views_$$corner.log; exit 1; }; \
 		grep -E "^write_views" $(CHANNEL_DIR)/views_$$corner.log; \
 	done
+	$(PYTHON) flow/tdp_channel/split_supply_pins.py $(VIEWS_DIR)/tdp_channel.lef $(SUPPLY_PIN_CUTS)
 views-tdp_channel: $(VIEWS_DIR)/tdp_channel.lef
 
 # Per-layer RC of the estimates against the routed extraction, and the slack
