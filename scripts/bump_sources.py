@@ -35,13 +35,21 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch of one net along a strap, um")
     parser.add_argument("--every", type=int, default=1, help="use every Nth strap of a net")
+    parser.add_argument("--start", action="append", default=[], metavar="NET=K",
+                        help="begin a net's straps at its Kth from the west (default 0)")
     args = parser.parse_args()
 
     found = straps(Path(args.def_file).read_text(), args.layer)
+    start = {}
+    for item in args.start:
+        net, _, first = item.partition("=")
+        if net not in found or not first.isdigit():
+            parser.error(f"--start {item}: no {args.layer} strap of that net, or no index")
+        start[net] = int(first)
     for net in sorted(found):
         points = []
         for index, (x, low, high, width) in enumerate(sorted(set(found[net]))):
-            if index % args.every:
+            if index < start.get(net, 0) or (index - start.get(net, 0)) % args.every:
                 continue
             y = low + args.pitch / 2
             while y < high:

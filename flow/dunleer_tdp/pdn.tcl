@@ -40,6 +40,16 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset [expr { $cor
 add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 3.48 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 8.88 -pitch 21.6 -offset 2.0
 
+# Add a second M9 strap of each net beside its first
+#   M9 has the same sheet resistance as M7 and M8 in the extraction rules, and
+#   each bump feeds a single 1.92 um strap, so a bump's current spreads along
+#   one M9 strap before it reaches M8. The second straps stand in the
+#   middle of the 8.88 um gaps (3.48 um spacing, as on M8), VDD 5.4 um east of
+#   each VSS strap and VSS 5.4 um east of each VDD strap, so that each bump's
+#   strap has a neighbour of its own net and the bump grid stays as it is.
+add_pdn_stripe -grid top -layer M9 -width 1.92 -pitch 21.6 -offset 7.4 -nets VDD
+add_pdn_stripe -grid top -layer M9 -width 1.92 -pitch 21.6 -offset 18.2 -nets VSS
+
 # Connect the layers
 #   V6 cuts need 0.078 um pitch and V8 cuts 0.114 um, wider than the via
 #   generator picks, or the kit's spacing rules fail.
