@@ -174,5 +174,6 @@ A second review of the plan found five more cases.
        6.13% at the spine's west end against the top's 1.5%, on spine cells only; with the
        denser M8 and M9 mesh and bumps at the die edges, 2.10% (run dunleer_tdp route 4);
        with an M7 strap at each die edge, 1.35% on the spine's cells, while the partitions'
-       supplies read 1.67% on VDD and 2.11% on VSS (run dunleer_tdp route 5); listed as
-       pending
+       supplies read 1.67% on VDD and 2.11% on VSS (run dunleer_tdp route 5); with the partition view's
+       supply pins cut into segments and a second M9 strap of each net, the eighth layout's
+       IR check had not ended (run dunleer_tdp route 6); listed as pending

@@ -525,8 +525,8 @@ that every site of all eight fields falls on one die-wide 6 um grid, and the spi
 adjusted by up to 6 um to achieve it. The spine, 270 um high, carries the PHY wires to the west end (channels 0, 1, 4 and 5) and the east end (channels 2,
 3, 6 and 7), and the slot, register and error buses of every partition. The common logic sits at
 the spine's west end next to the command, ring, clock, reset and scan pins. The top routes M1 to
-M7, carries power on M8 and M9 from bump points on M9, and reaches each partition's M6 supply
-straps through via stacks.
+M7, carries power on M8 and M9 from bump points on M9, with two straps of each net in every
+21.6 um of M9, and reaches each partition's M6 supply straps through via stacks.
 
 Clocking and power
 ------------------
@@ -540,7 +540,10 @@ The specification's static IR drop of 2.5% per rail is split between the levels,
 drops add: 1.0% inside the partition from its M6 pins, and 1.5% in the top from its bumps to the
 partitions' pins. Each SRAM is taken at 3 mW, 12 mW per partition. The top's IR check loads each
 partition's supply pins with that partition's power from its own whole sign-off run (45.1 mW,
-12 mW of it SRAMs, run tdp_channel route 2).
+12 mW of it SRAMs, run tdp_channel route 2). That check draws a block's current at the centre of
+each of its supply pin shapes, so the partition's view cuts each M6 supply strap into pin shapes
+of 10.8 um, one pitch of the top's M7 straps, and the current enters the top's grid along the
+strap as the partition's cells draw it (run dunleer_tdp route 6).
 
 Sizes and margins
 -----------------

@@ -46,13 +46,15 @@ dunleer_tdp, edge straps       ECO        0.0       0         +8.2       none   
 dunleer_tdp, edge straps       sign-off   -4.4      -4        +8.4       none                  0      n/a
 dunleer_tdp, ECO misses        ECO        0.0       0         +8.2       none                  0      n/a
 dunleer_tdp, ECO misses        slack      +5.5      0         +8.4       none                  n/a    n/a
+dunleer_tdp, M9 straps         ECO        0.0       0         +8.3       none                  0      n/a
+dunleer_tdp, M9 straps         slack      +7.0      0         +8.4       none                  n/a    n/a
 =============================  =========  ========  ========  =========  ====================  =====  ==========
 
 The DRC column counts the router's violations, and in sign-off rows the kit's deck's
 markers of judged rules in the windows that sign-off sampled (1,988 of 9,940): in the
 first such row all of one rule (M5.W.3, see ``dunleer_tdp_route_2.rst``), none since
 the field's pin shapes joined the partition's GDS. Rows named slack are sign-off's slack
-check alone (``dunleer_tdp_route_3.rst`` to ``dunleer_tdp_route_5.rst``). The sign-off
+check alone (``dunleer_tdp_route_3.rst`` to ``dunleer_tdp_route_6.rst``). The sign-off
 row of the edge straps comes from the sixth layout's whole run.
 
 The records:
@@ -80,4 +82,8 @@ The records:
   mesh and bump map.
 * ``dunleer_tdp_route_5.rst``: the sixth layout's edge straps, its whole sign-off
   run (``dunleer_tdp_signoff.txt``), and the seventh layout's ECO for the run's
-  misses (``dunleer_tdp.png``).
+  misses.
+* ``dunleer_tdp_route_6.rst``: both levels rebuilt on a new machine, the cause
+  of the partitions' IR figure, the eighth layout's supply pin segments and
+  second M9 straps, and its checks (``dunleer_tdp.png``,
+  ``dunleer_tdp_eighth.txt``).
