@@ -175,5 +175,6 @@ A second review of the plan found five more cases.
        denser M8 and M9 mesh and bumps at the die edges, 2.10% (run dunleer_tdp route 4);
        with an M7 strap at each die edge, 1.35% on the spine's cells, while the partitions'
        supplies read 1.67% on VDD and 2.11% on VSS (run dunleer_tdp route 5); with the partition view's
-       supply pins cut into segments and a second M9 strap of each net, the eighth layout's
-       IR check had not ended (run dunleer_tdp route 6); listed as pending
+       supply pins cut into segments and a second M9 strap of each net, the partitions' supplies
+       read 0.15% and 0.33% and the spine's west end 1.23% on VDD and 1.76% on VSS (drop maps
+       of run dunleer_tdp route 6, whose IR check gave no verdict); listed as pending

@@ -87,12 +87,35 @@ slack                       PASS       setup at SS in func +7.0 ps on channel 7'
                                        latch's 0.0 ps is time borrowed); hold +8.4 ps
                                        at FF on ``ring_in_frame[32]``; the shift mode
                                        +359.5 ps of setup
-ir                          not ended  its VDD analysis was running when the run was
-                                       ended
+ir                          not ended  drop maps: VDD 1.23%, VSS 1.76% at worst,
+                                       see below
 routing                     not ended  195 markers in its first eight strips, see
                                        below
 levels, goals               not ended  no verdict when the run was ended
 ==========================  =========  ==============================================
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The IR check's analysis writes a drop map per net (``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv`` in the run's folder); the figures below are read
+from those maps, since the check itself gave no verdict before the run was
+ended. Against the seventh layout (``dunleer_tdp_route_5.rst``):
+
+=====================================  ==============  ==============
+where                                  VDD             VSS
+=====================================  ==============  ==============
+worst partition supply, seventh        1.67% (ch. 7)   2.11% (ch. 5)
+worst partition supply, eighth         0.15% (ch. 4)   0.33% (ch. 5)
+worst spine cell, seventh              1.35%, west     1.80%, west
+                                       end             end
+worst spine cell, eighth               1.23%, west     1.76%, west
+                                       end (12.6 um)   end (18.7 um)
+spine cells beyond 1.5%, eighth        none            1,105
+=====================================  ==============  ==============
+
+The analysis reports 487 mW drawn from each net and reads every shape of
+both nets as connected.
 
 Routing check markers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +161,7 @@ Not done
   3.48 um apart, the width and spacing of the M8 straps, which DRC passed on
   the sixth layout), the vias from M9 to M8 under them, and the ECO's cells
   and wires.
-* The top's static IR drop: the seventh layout's figures stand in ``signoff/pending``, and the
-  eighth's IR check had not ended.
+* The top's static IR drop: VSS reaches 1.76% at the spine's west end (1,105 cells beyond
+  1.5%); VDD and the partitions' supplies are within 1.5% on the eighth layout.
 * The routing check's markers in the spine (below): their cause is not
   settled, and the check has given no verdict on any layout.
