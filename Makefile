@@ -26,7 +26,7 @@ SYNTH_DONT_USE = $(shell sed -n 's/^export DONT_USE_CELLS = //p' $(PLATFORM_DIR)
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 .PHONY: signoff ci ci-signoff-dunleer_tdp ci-signoff-tdp_channel early-dunleer_tdp early-tdp_channel picture-tdp_channel picture-final-tdp_channel report-tdp_channel all platform field synth synth-tdp_channel synth-dunleer_tdp floorplan-tdp_channel \
-	place-tdp_channel cts-tdp_channel grt-tdp_channel route-tdp_channel eco-tdp_channel finish-tdp_channel views-tdp_channel stage-report-tdp_channel rc-tdp_channel margins-tdp_channel \
+	place-tdp_channel cts-tdp_channel grt-tdp_channel route-tdp_channel eco-tdp_channel finish-tdp_channel views-tdp_channel stage-report-tdp_channel rc-tdp_channel margins-tdp_channel rc-dunleer_tdp \
 	check-floorplan test model bench clean FORCE
 
 all: place-tdp_channel
@@ -151,12 +151,16 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(CHANNEL_DIR)/eco
 eco-tdp_channel: $(ORFS_RESULTS)/5_route.odb
 
 # Timing of a stage at both corners: make stage-report-tdp_channel STAGE=4_cts
-# The final stage is timed on its extracted SPEF, the others on estimates.
+# The final stage is timed on its extracted SPEF, the routed stage before the
+# ECO (5_3_fillcell) on the ECO's first extraction, and the others on estimates.
 STAGE ?= 4_cts
+STAGE_SPEF = $(strip $(if $(filter 6_final,$(STAGE)),$(ORFS_RESULTS)/6_final.spef, \
+	$(if $(filter 5_3_fillcell,$(STAGE)),$(ORFS_RESULTS)/5_4_eco_before.spef)))
 stage-report-tdp_channel:
+	$(if $(filter 5_3_fillcell,$(STAGE)),cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_3_fillcell.sdc)
 	$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(STAGE) \
 		REPORT_STAGE=$(STAGE) REPORT_ENDPOINTS=$(abspath $(CHANNEL_DIR))/endpoints_$(STAGE) \
-		$(if $(filter 6_final,$(STAGE)),REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef) \
+		$(if $(STAGE_SPEF),REPORT_SPEF=$(STAGE_SPEF)) \
 		run > $(CHANNEL_DIR)/report_$(STAGE).log 2>&1 || (tail -20 $(CHANNEL_DIR)/report_$(STAGE).log; exit 1)
 	grep -E -A4 "^report_stage|^worst slack|^tns" $(CHANNEL_DIR)/report_$(STAGE).log | grep -v "^--" | head -24
 
@@ -197,16 +201,27 @@ $(VIEWS_DIR)/tdp_channel.lef: $(FINAL_DIR)/tdp_channel.def $(CHANNEL_DIR)/views.
 views-tdp_channel: $(VIEWS_DIR)/tdp_channel.lef
 
 # Per-layer RC of the estimates against the routed extraction, and the slack
-# of every endpoint from the tree to the routed extraction
+# of every endpoint from each stage to the routed extraction
+# The flow still estimates with the kit's values; flow/tdp_channel/layer_rc.tcl
+# holds the fitted ones of run tdp_channel rc 1.
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 rc-tdp_channel: $(FINAL_DIR)/tdp_channel.def
-	$(PYTHON) scripts/rc_correlation.py --rc $(PLATFORM_DIR)/setRC.tcl --def $(ORFS_RESULTS)/6_final.def \
-		--spef $(ORFS_RESULTS)/6_final.spef --table $(CHANNEL_DIR)/rc_correlation.rst \
-		--write-rc $(CHANNEL_DIR)/layer_rc.tcl
+	$(PYTHON) scripts/rc_correlation.py --rc $(PLATFORM_DIR)/setRC.tcl --lef $(TECH_LEF) \
+		--def $(ORFS_RESULTS)/6_final.def --spef $(ORFS_RESULTS)/6_final.spef \
+		--table $(CHANNEL_DIR)/rc_correlation.rst --write-rc $(CHANNEL_DIR)/layer_rc.tcl
+MARGIN_STAGES = 3_place 4_cts 5_1_grt 5_3_fillcell 6_final
 margins-tdp_channel: $(FINAL_DIR)/tdp_channel.def
-	$(MAKE) stage-report-tdp_channel STAGE=4_cts
-	$(MAKE) stage-report-tdp_channel STAGE=6_final
+	for stage in $(MARGIN_STAGES); do $(MAKE) --no-print-directory stage-report-tdp_channel STAGE=$$stage || exit 1; done
 	$(PYTHON) scripts/stage_margins.py --tree $(CHANNEL_DIR)/endpoints_4_cts --routed $(CHANNEL_DIR)/endpoints_6_final \
+		--unrepaired $(CHANNEL_DIR)/endpoints_5_3_fillcell --stage placement=$(CHANNEL_DIR)/endpoints_3_place \
+		--stage tree=$(CHANNEL_DIR)/endpoints_4_cts --stage "global route=$(CHANNEL_DIR)/endpoints_5_1_grt" \
 		--settings flow/tdp_channel/route.mk --table $(CHANNEL_DIR)/stage_margins.rst
+
+# The top's estimates keep the kit's RC, compared with the ECO's last extraction
+rc-dunleer_tdp:
+	$(PYTHON) scripts/rc_correlation.py --rc $(PLATFORM_DIR)/setRC.tcl --lef $(TECH_LEF) \
+		--def $(TOP_RESULTS)/6_final.def --spef $(TOP_RESULTS)/5_4_eco_1.spef \
+		--table $(TOP_DIR)/rc_correlation.rst --write-rc $(TOP_DIR)/layer_rc.tcl
 
 # Early sign-off on the placed DEF
 early-tdp_channel: $(ORFS_RESULTS)/3_place.odb

@@ -21,6 +21,8 @@ def fail(message):
 
 def read_endpoints(path):
     # Worst slack of each endpoint, from report_checks -format end
+    if not Path(path).is_file():
+        fail(f"{path} does not exist")
     slacks = {}
     for line in Path(path).read_text().splitlines():
         match = ENDPOINT.match(line)
@@ -37,7 +39,7 @@ def read_margins(path):
     # Repair margins of the flow, in ps
     margins = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"^\s*export\s+(\w+)\s*=\s*([-\d.]+)\s*$", line)
+        match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*([-\d.]+)\s*$", line)
         if match and match.group(1) in MARGINS:
             margins[match.group(1)] = float(match.group(2))
     missing = [name for name in MARGINS if name not in margins]
@@ -46,35 +48,37 @@ def read_margins(path):
     return margins
 
 
-def compare(check, before, after, margin):
-    # Hold every endpoint that passed after the tree to a pass after routing
+def compare(check, stage, before, after, margin):
+    # Endpoints that pass at a stage and fail routed, and the margin that would have kept them
     passing = [name for name, slack in before.items() if slack >= 0]
     missing = [name for name in passing if name not in after]
     lost = sorted((after[name], name) for name in passing if name in after and after[name] < 0)
     changes = sorted(after[name] - before[name] for name in before if name in after)
     if not changes:
-        fail(f"{check}: no endpoint in both reports")
-    low = changes[max(0, int(0.01 * len(changes)) - 1)]
+        fail(f"{check} {stage}: no endpoint in both reports")
+    failing = [before[name] for name in before if name in after and after[name] < 0]
     row = {
         "check": check,
+        "stage": stage,
         "margin": margin,
         "endpoints": len(before),
         "passing": len(passing),
         "lost": len(lost) + len(missing),
         "worst change": changes[0],
-        "1 % change": low,
+        "1 % change": changes[max(0, int(0.01 * len(changes)) - 1)],
         "median change": statistics.median(changes),
+        "needed": max(failing) if failing else None,
         "worst after": min(after.values()),
     }
-    status = "PASS" if not lost and not missing else "FAIL"
-    log(f"{status} {check}: {len(passing)} of {len(before)} endpoints passed after the tree, "
-        f"{len(lost)} fail after routing, {len(missing)} missing; slack moved {changes[0]:+.1f} ps at worst, "
-        f"{row['median change']:+.1f} ps at the median (repair margin {margin:g} ps)")
-    for slack, name in lost[:10]:
-        log(f"  {name}: {before[name]:+.1f} ps after the tree, {slack:+.1f} ps routed")
-    for name in missing[:10]:
-        log(f"  {name}: missing from the routed report")
-    return row, status == "PASS"
+    return row, lost, missing
+
+
+def table_line(row):
+    needed = "-" if row["needed"] is None or row["needed"] < 0 else f"{row['needed']:+.1f}"
+    margin = "-" if row["margin"] is None else f"{row['margin']:g}"
+    return [row["check"], row["stage"], margin, f"{row['endpoints']:,}", f"{row['passing']:,}", f"{row['lost']}",
+            f"{row['worst change']:+.1f}", f"{row['1 % change']:+.1f}", f"{row['median change']:+.1f}",
+            needed, f"{row['worst after']:+.1f}"]
 
 
 def main():
@@ -82,32 +86,61 @@ def main():
     parser.add_argument("--tree", required=True, help="prefix of the endpoint reports after the clock tree")
     parser.add_argument("--routed", required=True, help="prefix of the endpoint reports on the routed extraction")
     parser.add_argument("--settings", required=True, help="the make file with the repair margins")
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=PREFIX",
+                        help="a further stage to compare with the routed extraction, in flow order")
+    parser.add_argument("--unrepaired", help="prefix of the endpoint reports on the routed extraction before the "
+                        "ECO, which the stages are compared with when given")
     parser.add_argument("--table", help="write the table here as reStructuredText")
     args = parser.parse_args()
 
     margins = read_margins(args.settings)
+    stages = []
+    for entry in args.stage:
+        name, _, prefix = entry.partition("=")
+        if not prefix:
+            fail(f"--stage {entry}: expected NAME=PREFIX")
+        stages.append((name, prefix))
+    reference = args.unrepaired or args.routed
+    reference_name = "routed before the ECO" if args.unrepaired else "routed"
+
     rows = []
     passed = True
     for check, margin in (("setup", margins["SETUP_SLACK_MARGIN"]), ("hold", margins["HOLD_SLACK_MARGIN"])):
-        paths = [Path(f"{prefix}_{check}.txt") for prefix in (args.tree, args.routed)]
-        for path in paths:
-            if not path.is_file():
-                fail(f"{path} does not exist")
-        log(f"reading {paths[0]} and {paths[1]}")
-        row, ok = compare(check, read_endpoints(paths[0]), read_endpoints(paths[1]), margin)
+        # Hold every endpoint that passed after the tree to a pass after routing
+        log(f"reading {args.tree}_{check}.txt and {args.routed}_{check}.txt")
+        tree = read_endpoints(f"{args.tree}_{check}.txt")
+        routed = read_endpoints(f"{args.routed}_{check}.txt")
+        row, lost, missing = compare(check, "tree to routed", tree, routed, margin)
         rows.append(row)
-        passed = passed and ok
+        status = "PASS" if not lost and not missing else "FAIL"
+        passed = passed and status == "PASS"
+        log(f"{status} {check}: {row['passing']} of {row['endpoints']} endpoints passed after the tree, "
+            f"{len(lost)} fail after routing, {len(missing)} missing; slack moved {row['worst change']:+.1f} ps "
+            f"at worst, {row['median change']:+.1f} ps at the median (repair margin {margin:g} ps)")
+        for slack, name in lost[:10]:
+            log(f"  {name}: {tree[name]:+.1f} ps after the tree, {slack:+.1f} ps routed")
+        for name in missing[:10]:
+            log(f"  {name}: missing from the routed report")
+
+        # Margin that each stage needs against the routed extraction
+        after = read_endpoints(f"{reference}_{check}.txt")
+        for name, prefix in stages:
+            row, lost, _ = compare(check, f"{name} to {reference_name}", read_endpoints(f"{prefix}_{check}.txt"),
+                                   after, None)
+            rows.append(row)
+            needed = "none" if row["needed"] is None or row["needed"] < 0 else f"{row['needed']:+.1f} ps"
+            log(f"NOTE {check} {name}: {len(lost)} of {row['passing']} passing endpoints fail {reference_name}; "
+                f"margin needed {needed}, slack moved {row['1 % change']:+.1f} ps at the worst 1 %")
 
     if args.table:
-        header = ["check", "margin (ps)", "endpoints", "passing after tree", "failing routed",
-                  "worst change (ps)", "1 % change (ps)", "median change (ps)", "worst routed (ps)"]
-        body = [[r["check"], f"{r['margin']:g}", f"{r['endpoints']:,}", f"{r['passing']:,}", f"{r['lost']}",
-                 f"{r['worst change']:+.1f}", f"{r['1 % change']:+.1f}", f"{r['median change']:+.1f}",
-                 f"{r['worst after']:+.1f}"] for r in rows]
+        header = ["check", "stages", "margin (ps)", "endpoints", "passing before", "failing after",
+                  "worst change (ps)", "1 % change (ps)", "median change (ps)", "margin needed (ps)",
+                  "worst after (ps)"]
+        body = [table_line(row) for row in rows]
         widths = [max(len(line[i]) for line in body + [header]) for i in range(len(header))]
         rule = "  ".join("=" * w for w in widths)
-        out = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-        out += ["  ".join(v.ljust(w) for v, w in zip(line, widths)) for line in body]
+        out = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+        out += ["  ".join(v.ljust(w) for v, w in zip(line, widths)).rstrip() for line in body]
         out.append(rule)
         Path(args.table).write_text("\n".join(out) + "\n")
         log(f"wrote {args.table}")
