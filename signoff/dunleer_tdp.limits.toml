@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling of the top's own cells: twice its estimate of about 12,000 instances
-cells = 24000
+# planned size ceiling of the top's own cells: twice its corrected estimate of about 30,500
+# instances, the shared logic with the PHY port register stage at the spine ends
+cells = 61000
 
 # the top's share of the 2.5% static IR drop; each partition holds the other 1.0%
 [limits]
@@ -80,3 +81,8 @@ min = 4.5
 [[goal]]
 figure = "bench_read_tbps"
 min = 4.5
+
+# outline at RTL freeze: a 2:1 die of 1398 x 702 um around two rows of four partitions
+[[goal]]
+figure = "die_area_um2"
+max = 981396

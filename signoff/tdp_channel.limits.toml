@@ -31,3 +31,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 336 x 210 um, from 47% utilization of the area left after the
+# SRAMs, their halos, the TSV field and its keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 70560
