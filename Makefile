@@ -303,3 +303,176 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: open:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and every own check pass"
+
+# Hand-off of the quadrant to the die: make handoff
+# The built layouts and views enter as they are and are never rebuilt here, so
+# a missing one stops the hand-off instead of starting a layout run.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/scratch_handoff
+HANDOFF_CPUS ?= 0-3
+HANDOFF_THREADS ?= 2
+HANDOFF_TOP_THREADS ?= 4
+# The top's database takes about 13 GB in each view session.
+HANDOFF_TOP_MEMORY_GB ?= 18
+HANDOFF_RUN_tdp_channel ?= tdp_channel route 2
+HANDOFF_RUN_dunleer_tdp ?= dunleer_tdp route 6
+HANDOFF_CORNER_slow := SS
+HANDOFF_CORNER_typical := TT
+HANDOFF_CORNER_fast := FF
+HANDOFF_VIEW_CORNER_SS := slow
+HANDOFF_VIEW_CORNER_TT := typical
+HANDOFF_VIEW_CORNER_FF := fast
+HANDOFF_LOG_DIRS = LOG_DIR=$(abspath $(HANDOFF_WORK))/logs OBJECTS_DIR=$(abspath $(HANDOFF_WORK))/objects \
+	REPORTS_DIR=$(abspath $(HANDOFF_WORK))/reports
+
+.PHONY: handoff handoff-spef-tdp_channel handoff-views-dunleer_tdp check-handoff-views check-handoff-views-dunleer_tdp \
+	test-handoff
+
+# The partition's flow, run from the hand-off's own folder
+HANDOFF_ORFS = taskset -c $(HANDOFF_CPUS) $(MAKE) --no-print-directory -C $(abspath $(HANDOFF_WORK)) \
+	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/tdp_channel/config.mk) WORK_HOME=$(ORFS_WORK) \
+	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FIELD_DIR=$(abspath $(FIELD_DIR)) \
+	NUM_CORES=$(HANDOFF_THREADS) $(ORFS_TOOL_VARS) $(HANDOFF_LOG_DIRS)
+
+# Partition parasitics at each corner, one session each
+HANDOFF_SPEF_DIR := $(HANDOFF_WORK)/tdp_channel
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SPEF_DIR)/tdp_channel_$(HANDOFF_CORNER_$(corner)).spef)
+$(HANDOFF_SPEF_DIR)/spef.sha: FORCE
+	@$(STAMP) $@ flow/tdp_channel/write_spef.tcl $(ORFS_RESULTS)/6_final.odb $(PLATFORM_DIR)/rcx_patterns.rules \
+		$(PLATFORM_DIR)/setRC.tcl
+$(HANDOFF_SPEF_DIR)/tdp_channel_%.spef: $(HANDOFF_SPEF_DIR)/spef.sha
+	@echo "handoff: tdp_channel parasitics at $*"
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/write_spef.tcl) RUN_LOG_NAME_STEM=spef_$* \
+		SPEF_CORNER=$* VIEW_CORNER=$(HANDOFF_VIEW_CORNER_$*) SPEF_OUT=$(abspath $@) run > $(HANDOFF_SPEF_DIR)/spef_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_SPEF_DIR)/spef_$*.log; exit 1; }
+	grep -E "^write_spef" $(HANDOFF_SPEF_DIR)/spef_$*.log
+handoff-spef-tdp_channel: $(HANDOFF_SPEFS)
+
+# Top views at each corner, one session each, and its abstract
+HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/dunleer_tdp
+$(HANDOFF_TOP_VIEWS)/views.sha: FORCE
+	@$(STAMP) $@ flow/dunleer_tdp/write_views.tcl $(TOP_SDC) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+		$(foreach corner,$(VIEW_CORNERS),$(TOP_PARTITION_VIEWS)/tdp_channel_$(corner).lib)
+$(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef: TOP_CPUS = $(HANDOFF_CPUS)
+$(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef: TOP_THREADS = $(HANDOFF_TOP_THREADS)
+$(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef: $(HANDOFF_TOP_VIEWS)/views.sha
+	@free -g | awk '/^Mem:/ { print "handoff: " $$7 " GB available"; if ($$7 < $(HANDOFF_TOP_MEMORY_GB)) { \
+		print "handoff: the top views need $(HANDOFF_TOP_MEMORY_GB) GB"; exit 1 } }'
+	for corner in $(VIEW_CORNERS); do \
+		echo "handoff: dunleer_tdp views at $$corner"; \
+		(cd $(HANDOFF_TOP_VIEWS) && $(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(HANDOFF_TOP_VIEWS)) \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_PARTITION_VIEWS)/tdp_channel_typical.lib' \
+			$(HANDOFF_LOG_DIRS) run) > $(HANDOFF_TOP_VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+		grep -E "^write_views" $(HANDOFF_TOP_VIEWS)/views_$$corner.log; \
+	done
+handoff-views-dunleer_tdp: $(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef
+
+# Cells and macros of each corner, as the view sessions read them
+HANDOFF_CELL_LIBS = $(foreach vt,RVT LVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+HANDOFF_LIBS_tdp_channel = $(call HANDOFF_CELL_LIBS,$(HANDOFF_CORNER_$(1))) $(SRAM_LIB) $(FIELD_DIR)/tdp_tsv_field_$(1).lib
+HANDOFF_LIBS_dunleer_tdp = $(call HANDOFF_CELL_LIBS,$(HANDOFF_CORNER_$(1))) $(TOP_PARTITION_VIEWS)/tdp_channel_$(1).lib
+
+# View checks: sessions and constraints, then sampled arcs against OpenSTA on
+# the routed netlist and parasitics
+# The view's timer and OpenSTA differ by up to 11.1 ps on the partition's
+# sampled arcs (slot_wr_pop[1] setup at SS, through an AO33 with two inputs on
+# one net), always on the pessimistic side, so a view may ask up to 15 ps more
+# than the routed netlist needs and promise at most 1 ps more.
+HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+HANDOFF_LIB_CHECK = --optimism 1.0 --pessimism 15.0 --threads $(HANDOFF_THREADS) --work $(HANDOFF_CHECKS)
+check-handoff-views: $(HANDOFF_SPEFS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(PYTHON) scripts/handoff_sessions.py --label tdp_channel --sdc constraints/tdp_channel.views.sdc \
+		$(foreach corner,$(VIEW_CORNERS),--log $(corner)=$(CHANNEL_DIR)/views_$(corner).log \
+		--view $(corner)=$(VIEWS_DIR)/tdp_channel_$(corner).lib) \
+		> $(HANDOFF_CHECKS)/sessions_tdp_channel.txt 2>&1 || status=1; \
+	cat $(HANDOFF_CHECKS)/sessions_tdp_channel.txt; \
+	$(foreach corner,$(VIEW_CORNERS),taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/handoff_lib_check.py \
+		--label tdp_channel_$(corner) --view $(VIEWS_DIR)/tdp_channel_$(corner).lib --cell tdp_channel \
+		--netlist $(FINAL_DIR)/tdp_channel.v --spef $(HANDOFF_SPEF_DIR)/tdp_channel_$(HANDOFF_CORNER_$(corner)).spef \
+		--sdc constraints/tdp_channel.views.sdc $(addprefix --lib ,$(call HANDOFF_LIBS_tdp_channel,$(corner))) \
+		--report $(HANDOFF_CHECKS)/lib_check_tdp_channel_$(corner).txt $(HANDOFF_LIB_CHECK) || status=1;) \
+	exit $$status
+
+# The top's checks read its whole routed netlist and parasitics. The resets
+# and scan ports are left out of the sample: the resets carry a maximum delay
+# that ignores clock latency, and the functional constraints end the scan
+# outputs in a false path, which the timing model does not hold.
+check-handoff-views-dunleer_tdp: $(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(PYTHON) scripts/handoff_sessions.py --label dunleer_tdp --sdc $(HANDOFF_TOP_VIEWS)/dunleer_tdp.views.sdc \
+		$(foreach corner,$(VIEW_CORNERS),--log $(corner)=$(HANDOFF_TOP_VIEWS)/views_$(corner).log \
+		--view $(corner)=$(HANDOFF_TOP_VIEWS)/dunleer_tdp_$(corner).lib) \
+		> $(HANDOFF_CHECKS)/sessions_dunleer_tdp.txt 2>&1 || status=1; \
+	cat $(HANDOFF_CHECKS)/sessions_dunleer_tdp.txt; \
+	$(foreach corner,$(VIEW_CORNERS),taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/handoff_lib_check.py \
+		--label dunleer_tdp_$(corner) --view $(HANDOFF_TOP_VIEWS)/dunleer_tdp_$(corner).lib --cell dunleer_tdp \
+		--netlist $(TOP_FINAL)/dunleer_tdp.v --spef $(TOP_RESULTS)/6_final.spef \
+		--sdc $(HANDOFF_TOP_VIEWS)/dunleer_tdp.views.sdc --clock ck_core --clock ck_ring --skip 'rst_.*' --skip 'scan_.*' \
+		$(addprefix --lib ,$(call HANDOFF_LIBS_dunleer_tdp,$(corner))) \
+		--report $(HANDOFF_CHECKS)/lib_check_dunleer_tdp_$(corner).txt $(HANDOFF_LIB_CHECK) || status=1;) \
+	exit $$status
+
+# Files of the hand-off, by name in its folder
+HANDOFF_ITEMS = \
+	tdp_channel/tdp_channel.gds=$(FINAL_DIR)/tdp_channel.gds \
+	tdp_channel/tdp_channel.lef=$(VIEWS_DIR)/tdp_channel.lef \
+	$(foreach corner,$(VIEW_CORNERS),tdp_channel/tdp_channel_$(corner).lib=$(VIEWS_DIR)/tdp_channel_$(corner).lib \
+		tdp_channel/tdp_channel_$(HANDOFF_CORNER_$(corner)).spef=$(HANDOFF_SPEF_DIR)/tdp_channel_$(HANDOFF_CORNER_$(corner)).spef \
+		tdp_channel/logs/views_$(corner).log=$(CHANNEL_DIR)/views_$(corner).log \
+		tdp_channel/logs/spef_$(HANDOFF_CORNER_$(corner)).log=$(HANDOFF_SPEF_DIR)/spef_$(HANDOFF_CORNER_$(corner)).log \
+		dunleer_tdp/dunleer_tdp_$(corner).lib=$(HANDOFF_TOP_VIEWS)/dunleer_tdp_$(corner).lib \
+		dunleer_tdp/logs/views_$(corner).log=$(HANDOFF_TOP_VIEWS)/views_$(corner).log) \
+	tdp_channel/tdp_channel.v=$(FINAL_DIR)/tdp_channel.v \
+	$(foreach mode,func shift views,tdp_channel/tdp_channel.$(mode).sdc=constraints/tdp_channel.$(mode).sdc) \
+	dunleer_tdp/dunleer_tdp.gds=$(TOP_FINAL)/dunleer_tdp.gds \
+	dunleer_tdp/dunleer_tdp.lef=$(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef \
+	dunleer_tdp/dunleer_tdp.v=$(TOP_FINAL)/dunleer_tdp.v \
+	dunleer_tdp/dunleer_tdp.spef=$(TOP_RESULTS)/6_final.spef \
+	$(foreach mode,func shift,dunleer_tdp/dunleer_tdp.$(mode).sdc=constraints/dunleer_tdp.$(mode).sdc) \
+	dunleer_tdp/dunleer_tdp.views.sdc=$(HANDOFF_TOP_VIEWS)/dunleer_tdp.views.sdc \
+	platform/build_platform.py=platform/build_platform.py platform/vt_share.py=platform/vt_share.py \
+	doc/integration.rst=doc/integration.rst doc/platform.rst=doc/platform.rst
+HANDOFF_OPTIONAL = \
+	reports/rc_correlation.rst=$(CHANNEL_DIR)/rc_correlation.rst reports/layer_rc.tcl=$(CHANNEL_DIR)/layer_rc.tcl \
+	reports/stage_margins.rst=$(CHANNEL_DIR)/stage_margins.rst \
+	$(foreach level,tdp_channel dunleer_tdp,checks/sessions_$(level).txt=$(HANDOFF_CHECKS)/sessions_$(level).txt \
+		$(foreach corner,$(VIEW_CORNERS),checks/lib_check_$(level)_$(corner).txt=$(HANDOFF_CHECKS)/lib_check_$(level)_$(corner).txt))
+HANDOFF_RUNS = \
+	--run 'tdp_channel/*.spef=$(HANDOFF_RUN_tdp_channel), extracted for the hand-off' \
+	--run 'tdp_channel/logs/spef_*=$(HANDOFF_RUN_tdp_channel), extracted for the hand-off' \
+	--run 'tdp_channel/*.sdc=repository' --run 'tdp_channel/*=$(HANDOFF_RUN_tdp_channel)' \
+	--run 'dunleer_tdp/*.lib=$(HANDOFF_RUN_dunleer_tdp), views written for the hand-off' \
+	--run 'dunleer_tdp/*.lef=$(HANDOFF_RUN_dunleer_tdp), views written for the hand-off' \
+	--run 'dunleer_tdp/logs/*=$(HANDOFF_RUN_dunleer_tdp), views written for the hand-off' \
+	--run 'dunleer_tdp/dunleer_tdp.views.sdc=$(HANDOFF_RUN_dunleer_tdp), views written for the hand-off' \
+	--run 'dunleer_tdp/*.sdc=repository' --run 'dunleer_tdp/*=$(HANDOFF_RUN_dunleer_tdp)' \
+	--run 'reports/*=$(HANDOFF_RUN_tdp_channel), make rc-tdp_channel and margins-tdp_channel' \
+	--run 'checks/*dunleer_tdp*=make check-handoff-views-dunleer_tdp' --run 'checks/*=make check-handoff-views' \
+	--run 'platform/*=repository' --run 'doc/*=repository'
+
+# Every check runs even after a failure, and the manifest records each verdict.
+handoff: $(HANDOFF_SPEFS) $(HANDOFF_TOP_VIEWS)/dunleer_tdp.lef
+	@partition=PASS; top=PASS; \
+	$(MAKE) --no-print-directory check-handoff-views || partition=FAIL; \
+	$(MAKE) --no-print-directory check-handoff-views-dunleer_tdp || top=FAIL; \
+	$(PYTHON) scripts/handoff_pack.py --out $(HANDOFF_DIR) $(addprefix --item ,$(HANDOFF_ITEMS)) \
+		$(addprefix --optional ,$(HANDOFF_OPTIONAL)) $(HANDOFF_RUNS) \
+		--target 'reports/rc_*=rc-tdp_channel' --target 'reports/layer_rc.tcl=rc-tdp_channel' \
+		--target 'reports/stage_*=margins-tdp_channel' --target 'checks/*dunleer_tdp*=check-handoff-views-dunleer_tdp' \
+		--target 'checks/*=check-handoff-views' \
+		--status "tdp_channel views=$$partition" --status "dunleer_tdp views=$$top" || exit 1; \
+	[ $$partition$$top = PASSPASS ] || { echo "handoff: written with open checks, see $(HANDOFF_DIR)/MANIFEST"; exit 1; }
+
+# The view checks on bad inputs
+test-handoff: $(HANDOFF_SPEFS)
+	$(PYTHON) tests/test_handoff.py --work $(HANDOFF_WORK)/test --cpus $(HANDOFF_CPUS) \
+		--view $(VIEWS_DIR)/tdp_channel_slow.lib --netlist $(FINAL_DIR)/tdp_channel.v \
+		--spef $(HANDOFF_SPEF_DIR)/tdp_channel_SS.spef $(addprefix --lib ,$(call HANDOFF_LIBS_tdp_channel,slow)) \
+		$(foreach corner,$(VIEW_CORNERS),--log $(corner)=$(CHANNEL_DIR)/views_$(corner).log)
