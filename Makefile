@@ -141,7 +141,7 @@ route-tdp_channel: $(ORFS_RESULTS)/5_3_fillcell.odb
 
 # Timing ECO on the routed database, which finish takes as 5_route.odb
 $(CHANNEL_DIR)/eco.sha: FORCE
-	@$(STAMP) $@ flow/tdp_channel/eco.tcl
+	@$(STAMP) $@ flow/tdp_channel/eco.tcl flow/port_buffers.tcl
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(CHANNEL_DIR)/eco.sha
 	@echo "layout: tdp_channel ECO"
 	$(ORFS) RUN_SCRIPT=$(abspath flow/tdp_channel/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run \

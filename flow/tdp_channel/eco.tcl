@@ -165,6 +165,9 @@ proc resize_hold_ends {setup_margin depth} {
     }
 }
 
+# Put a buffer between each port and the logic behind it
+source [file join [file dirname [info script]] .. port_buffers.tcl]
+
 # Repair on the extraction, then route again what changed
 # Setup aims at 10 ps and hold at 0 ps, because on the PHY input paths this
 # extraction and sign-off differ by up to 3 ps in setup and 5 ps in hold. The
@@ -178,6 +181,9 @@ proc eco_round {block round} {
     set before [cell_states $block]
     remove_fillers
     global_route -start_incremental
+    if {$round == 1} {
+        buffer_ports_at_logic $block
+    }
     repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
         -setup_margin 10 -verbose
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin 10 -verbose
