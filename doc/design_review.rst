@@ -178,3 +178,128 @@ A second review of the plan found five more cases.
        supply pins cut into segments and a second M9 strap of each net, the partitions' supplies
        read 0.15% and 0.33% and the spine's west end 1.23% on VDD and 1.76% on VSS (drop maps
        of run dunleer_tdp route 6, whose IR check gave no verdict); listed as pending
+
+A review of the top's clock distribution (the plan's "Clock distribution") took the trunk of the
+ninth layout as its subject and found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 11 27 21
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - C1
+     - The plan timed every clock net with M5 wire values and called the trunk an M7 trunk. The
+       spine runs east to west, so the trunk's runs lie on M6, the horizontal layer, and a single
+       M5 value misjudges a double-width M6 wire by about half its resistance.
+     - major
+     - fixed in the plan
+     - The plan places the runs on M6 with M7 for the vertical steps. The layout tool prices a
+       net with a layer range and a non-default rule by those layers, not by the clock wire
+       value. Both the partitions and the top's registers hang from the same taps, so an error
+       on the trunk shifts both alike.
+     - insertion delay after routing against the tree's estimate (run dunleer_tdp route 7)
+   * - C2
+     - Each group was balanced by the mean of all its registers, which at the west tap is
+       mostly common logic, so the PHY stage registers that the port budgets count from were
+       not the ones aligned with the partitions.
+     - major
+     - fixed
+     - A group that holds registers of the PHY and command ports is balanced by those alone,
+       and every group is brought up to the latest group's mean. The PHY stages then land within
+       a few ps of each other at both spine ends, and near the middle of the partitions'
+       internal range (pin plus 201 to 242 ps at SS).
+     - sign-off's clocks check (port registers within 30 ps of their mean) and slack check of
+       the port budgets (run dunleer_tdp route 7)
+   * - C3
+     - The hold cells (about two for each of 4,112 PHY inputs) were counted against the top's
+       cell ceiling.
+     - major
+     - not a fault
+     - The ceiling counts the synthesized netlist's cells (61,000 in the top's limits), and hold
+       and tree cells are added in layout. The layout's instances are counted in the run table
+       by class.
+     - sign-off's size check; run table
+   * - C4
+     - The PHY input setup budget keeps about 50 ps for variation and skew, while the derates
+       on a port's reference and capture registers cost 0.1 L (about 75 ps), and the hold cells
+       add their delay to the same paths.
+     - minor
+     - open
+     - The routed layout meets the port budgets with the hold cells in place; the plan's budget
+       text still carries the older split.
+     - sign-off's slack check at SS on the PHY and command inputs
+   * - C5
+     - The plan gave the insertion delay and the padding at SS only, while hold also closes at
+       FF, where two HB4xp67 delay 68 ps.
+     - minor
+     - fixed in the plan
+     - The plan gives the FF insertion from the routed layout.
+     - sign-off's hold at FF on the PHY inputs
+   * - C6
+     - The minimum input delay behind the hold padding was not stated.
+     - minor
+     - fixed in the plan
+     - The constraints give every PHY, command and scan input a minimum delay of 0 after the
+       port registers' mean arrival. The specification gives each interface's budget as a
+       maximum only, so the outside may change as early as the clock edge.
+     - the top's constraints
+   * - C7
+     - Channels 1, 2, 5 and 6 share only the trunk up to a half node with their PHY stage, and
+       the west end's sequencer shares only the run to the centre with channels 2, 3, 6 and 7,
+       so 36 to 49 ps of derate fall on those paths.
+     - minor
+     - open
+     - Sign-off times them with the credit that the common path earns.
+     - sign-off's slack check and flat timing at SS and FF
+   * - C8
+     - Repeatability from run to run was not shown.
+     - minor
+     - fixed
+     - The trunk's cells and places follow from the partitions' placement alone. The tree step
+       run twice gave the partition pins at the same arrival (523.1 to 526.2 ps) and the same
+       group means.
+     - the tree step's log of each layout run
+   * - C9
+     - The top's own clock and register power was not counted in the top's IR share.
+     - minor
+     - not a fault
+     - Sign-off's IR check draws every top cell's power from its power check, and the
+       partitions' from their own runs.
+     - sign-off's ir check
+   * - C10
+     - The tap and the balance point of the error log's clock-gate group were not stated.
+     - note
+     - fixed in the plan
+     - The group hangs from the west tap and is balanced by its gated registers.
+     - the tree step's log
+   * - C11
+     - The geometry table left out the root's 34 um jog and gave the register trees as at most
+       250 um, while the west quarter's far corner is 312 um from its tap.
+     - note
+     - fixed in the plan
+     - The table gives both.
+     - the tree step's log
+   * - C12
+     - No crosstalk analysis covers the trunk.
+     - note
+     - open
+     - The trunk has double spacing; the requirements name no crosstalk check.
+     - none
+   * - C13
+     - The clock cells' threshold voltage and their place on the cell lists were not named.
+     - note
+     - fixed in the plan
+     - The trunk and tree use LVT buffers and the hold cells are RVT, so the SLVT share stays 0%.
+     - sign-off's size check (SLVT share)
+   * - C14
+     - The bound on the crossings might include the clock insertion.
+     - note
+     - not a fault
+     - The constraints bound every crossing with set_max_delay -ignore_clock_latency, which
+       holds the data path alone to one period.
+     - sign-off's constrained check

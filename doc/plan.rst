@@ -531,19 +531,80 @@ M7, carries power on M8 and M9 from bump points on M9, with two straps of each n
 Clocking and power
 ------------------
 
-`ck_core` enters on the west edge. The top's clock tree balances its own flops with the eight
-partition clock pins, taking each partition's insertion delay from its timing view. `ck_ring`
-clocks only the ring node. The two clocks are asynchronous, and every crossing and asynchronous
-input is bounded by one core period (0.909 ns).
+`ck_ring` clocks only the ring node. The two clocks are asynchronous, and every crossing and
+asynchronous input is bounded by one core period (0.909 ns).
 
-The specification's static IR drop of 2.5% per rail is split between the levels, because their
-drops add: 1.0% inside the partition from its M6 pins, and 1.5% in the top from its bumps to the
-partitions' pins. Each SRAM is taken at 3 mW, 12 mW per partition. The top's IR check loads each
-partition's supply pins with that partition's power from its own whole sign-off run (45.1 mW,
-12 mW of it SRAMs, run tdp_channel route 2). That check draws a block's current at the centre of
-each of its supply pin shapes, so the partition's view cuts each M6 supply strap into pin shapes
-of 10.8 um, one pitch of the top's M7 straps, and the current enters the top's grid along the
-strap as the partition's cells draw it (run dunleer_tdp route 6).
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+`ck_core` enters on the west edge at y = 384.9 um, as the interface places it, and drives an
+H-tree laid on the spine's centre line (y = 351 um). The tree has four taps, one at the x of each
+partition column's clock pins (176.8, 518.8, 860.8 and 1,202.8 um), and every tap lies the same
+number of equal stages from the port:
+
+=========================  ==============================  ===========  ===============
+level                      from, to                        length       cell
+=========================  ==============================  ===========  ===============
+root                       port, (1, 384.9)                1 um         BUFx24
+run to the centre          34 um down, then four steps     172 um each  BUFx24
+                           to x = 689.8
+halves                     two steps to x = 347.8, 1031.8  171 um each  BUFx24
+taps                       one step to each column         171 um       BUFx24
+partition branches         tap to 6 um inside each pin     129 um       BUFx16f
+group roots                beside each tap                 2 um         BUFx16f
+balance                    tap to group root               short        BUFx12f, 0 to 5
+register trees             group root to registers         up to 312    BUFx4 to
+                                                           um           BUFx12f
+=========================  ==============================  ===========  ===============
+
+The trunk and the branches route on M6 (the spine's horizontal runs) and M7 (the vertical steps)
+with twice the width and spacing, and the register trees on M5 to M7 with the tree builder's own
+rules. The layout tool prices a net that has a layer range and a rule by those layers, so the
+trunk's estimate is its own and not the clock wire value that the register trees get. Every clock
+cell is an LVT buffer and the hold cells are RVT, so the SLVT share stays at 0%.
+
+Each tap feeds its two partitions and the top's registers of its quarter of the spine. The
+register trees are built per group: one group per tap, and the error log's sixteen clock gates as
+a group of their own on the west tap, judged by the registers they gate. Delay buffers (BUFx12f,
+about 17 ps each at SS) between a tap and a group's root then bring every group up to the latest
+group's mean arrival, within one buffer's delay. A group that holds registers of the PHY and
+command ports is judged by those alone, since the port budgets count from their mean arrival.
+Because the partitions and the top's registers hang from the same taps, a trunk that routes
+faster or slower than estimated moves both alike, except where the two ends of a path take
+different taps (channels 1, 2, 5 and 6 from their PHY stages, and the west end's sequencer to
+the far channels), where sign-off's timing carries the derate on the paths' own branches.
+
+The partition's view gives its internal clock tree as 201 to 242 ps at SS and 118 to 145 ps at
+FF behind its pin. The top's registers must land with the partition's registers, because the
+PHY stage sends to and takes from the partitions' pins in one cycle with a wire of up to 930 um.
+After the tree step, on estimated wires, the insertion delay at SS is (run dunleer_tdp route 7):
+
+=============================================  ==============
+point                                          arrival at SS
+=============================================  ==============
+centre of the trunk                            284 ps
+taps                                           479 to 481 ps
+partition clock pins                           523 to 526 ps
+partition registers (pin plus view)            724 to 768 ps
+top groups before balance                      676 to 740 ps
+top groups after balance (10 delay buffers)    730 to 742 ps
+PHY stages, west and east end                  736 and 740 ps
+=============================================  ==============
+
+The stock tree of the eighth layout put the partition pins at 695 to 729 ps and the top's
+registers at 920 to 984 ps, because it balanced every sink from a centre of its own through
+BUFx12 stages of about 100 um.
+
+Hold padding follows from the port budgets. A PHY input counts from the mean clock arrival at the
+port registers, and its hold check captures in one of them, so no common clock path is credited.
+With both at a latency L, the 5% derates ask 0.1 L, to which add the spread between the two
+registers, the 8 ps hold uncertainty and the register's hold time, less the path's own delay. At
+SS, L = 965 ps gave about 130 ps of padding for each PHY input on the eighth layout. With L of
+about 740 ps the derates ask 74 ps instead of 97. The repair pads with the kit's HB3xp67 and
+HB4xp67 (51 and 67 ps at SS, 26 and 34 ps at FF) as well as buffers, since HB4xp67 delays twice
+as long as a BUFx4 of the same area. The eighth layout had about 50,000 hold cells (25,200 BUFx4
+and 25,100 BUFx2, 19 mW); the eleventh has 20,597 (9,876 HB3xp67, 2,951 HB4xp67, 4,826 BUFx2 and
+2,944 BUFx4, run dunleer_tdp route 7).
 
 Sizes and margins
 -----------------

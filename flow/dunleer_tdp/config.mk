@@ -42,9 +42,11 @@ export MAKE_TRACKS = $(TOP_PLATFORM_DIR)/levels/dunleer_tdp.make_tracks.tcl
 
 # Placement
 #   The top logic and each channel's PHY stage get regions of their own.
+#   The PHY stages fill their regions to 18%: at 35% the west end's first
+#   40 um drew 33 mW (3 W/mm2) and its VSS dropped 1.76%.
 export TOP_FLOW_DIR
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_pre.tcl
-export PHY_STAGE_DENSITY = 0.35
+export PHY_STAGE_DENSITY = 0.18
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -93,55 +93,7 @@ proc cell_states { block } {
 #   Sign-off wants a buffer at each port that switches. The PHY stage flops
 #   drive the read ports straight, and the placement added no port buffers,
 #   so they are added here, each at its port.
-proc buffer_ports_at_logic { block } {
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getMaster]
-      if { [$cell getType] eq "CORE" && ![regexp {^(BUF|HB)} [$cell getName]] } {
-        if { [$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal] } {
-          set logic 1
-        }
-      }
-    }
-    if { !$logic } {
-      continue
-    }
-    # Keep the port on its own net, which the netlist names after it, and
-    # move the logic to a new net behind the buffer
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    set name "port_buffer_[incr count]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set logic_net [odb::dbNet_create $block "${name}_net"]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $logic_net
-    }
-    if { [$bterm getIoType] eq "INPUT" } {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $logic_net
-    } else {
-      [$buffer findITerm A] connect $logic_net
-      [$buffer findITerm Y] connect $net
-    }
-    $logic_net setDoNotTouch $held
-    set box [$bterm getBBox]
-    set x [expr { max([$core xMin] + 2 * $dbu, min([$core xMax] - 4 * $dbu, ([$box xMin] + [$box xMax]) / 2)) }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  puts "eco: $count port buffers added"
-}
+source [file join [file dirname [info script]] .. port_buffers.tcl]
 
 # Take back hold buffers that cost setup
 #   Hold repair pads each PHY input for the fast corner, where a buffer
@@ -285,13 +237,78 @@ foreach inst [$block getInsts] {
 puts "eco: $freed held nets freed for the repair"
 
 # Run rounds until setup and hold pass on the extraction
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_FLOW_DIR)hold_cells.tcl
 for {set round 1} {$round <= 2} {incr round} {
   if { $round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
     break
   }
   eco_round $block $round
 }
+
+# Keep fill only next to the cells
+#   The spine is about 5% cells, and filling all of it took 1.2 million
+#   decap and filler cells, nine in ten of the top's instances. Fill stays
+#   within a few microns of every cell and tap in its row, where the cells
+#   draw their current, and the empty stretches of row between are left
+#   empty. A fill run then ends in an open row, as rows end at the
+#   partitions.
+set fill_reach_um 2.0
+proc thin_fill { block reach_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($reach_um * $dbu) }]
+  set cells [dict create]
+  set fills {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [regexp {^(DECAP|FILLER)} [$master getName]] } {
+      lappend fills $inst
+    } else {
+      dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict for {row spans} $cells {
+    dict set cells $row [lsort -integer -index 0 $spans]
+  }
+  set removed 0
+  foreach inst $fills {
+    set box [$inst getBBox]
+    set row [$box yMin]
+    set keep 0
+    if { [dict exists $cells $row] } {
+      set spans [dict get $cells $row]
+      set low 0
+      set high [expr { [llength $spans] - 1 }]
+      while { $low < $high } {
+        set mid [expr { ($low + $high + 1) / 2 }]
+        if { [lindex $spans $mid 0] <= [$box xMin] } {
+          set low $mid
+        } else {
+          set high [expr { $mid - 1 }]
+        }
+      }
+      foreach index [list $low [expr { $low + 1 }]] {
+        if { $index < 0 || $index >= [llength $spans] } {
+          continue
+        }
+        lassign [lindex $spans $index] x_min x_max
+        if { [$box xMax] >= $x_min - $reach && [$box xMin] <= $x_max + $reach } {
+          set keep 1
+        }
+      }
+    }
+    if { !$keep } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: [llength $fills] fill cells, $removed in open stretches of row taken out"
+}
+thin_fill $block $fill_reach_um
+check_placement
 
 # Report the result
 report_checks -path_delay max -group_path_count 5 -format end -digits 1

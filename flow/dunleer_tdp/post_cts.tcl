@@ -26,6 +26,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)clock_balance.tcl
 report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1
 report_worst_slack -max -digits 1
@@ -40,6 +41,7 @@ foreach pin [get_pins */ck_core] {
 }
 
 # Repair slew and load, then setup and hold at both corners
+source $::env(TOP_FLOW_DIR)hold_cells.tcl
 repair_design_helper
 repair_timing_helper
 detailed_placement

@@ -20,3 +20,7 @@ foreach inst [$block getInsts] {
   incr partition_pins
 }
 puts "pre_cts: $partition_pins partition clock pins on ck_core"
+
+# Build the trunk, and have the tree builder make only the trees below it
+source $::env(TOP_FLOW_DIR)clock_trunk.tcl
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::trunk_leaf_nets}"

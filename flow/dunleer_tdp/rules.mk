@@ -57,9 +57,13 @@ $(TOP_BUILD)/partition_timing.sha: FORCE
 	@$(TOP_STAMP) $@ $(TOP_PARTITION_LIB) $(TOP_PARTITION_FAST_LIB)
 
 # Size the die from the partition outline and field
+#   The file is replaced only when its content changes, since the floorplan
+#   stage follows its date.
 $(TOP_FLOORPLAN_MK): $(TOP_FLOW)/floorplan_size.tcl $(TOP_BUILD)/partition.sha
 	mkdir -p $(dir $@)
-	tclsh $(TOP_FLOW)/floorplan_size.tcl $(TOP_PARTITION_LEF) "$(TOP_FIELD)" $@
+	tclsh $(TOP_FLOW)/floorplan_size.tcl $(TOP_PARTITION_LEF) "$(TOP_FIELD)" $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 # Stamps of each stage's scripts and settings
 #   A stage is redone when the content of what it reads changes.
@@ -71,11 +75,12 @@ $(TOP_BUILD)/place.sha: FORCE | $(TOP_BUILD)/partition_timing.sha
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/partition_timing.sha $(addprefix $(TOP_FLOW)/,global_place_pre.tcl global_place_post.tcl \
 		top_logic_region.tcl phy_stage_region.tcl reset_region.tcl spine_stages.tcl phy_repeaters.tcl spine_repeaters.tcl scan_stitch.tcl)
 $(TOP_BUILD)/cts.sha: FORCE
-	@$(TOP_STAMP) $@ $(TOP_SDC) $(addprefix $(TOP_FLOW)/,route.mk pre_cts.tcl post_cts.tcl)
+	@$(TOP_STAMP) $@ $(TOP_SDC) $(addprefix $(TOP_FLOW)/,route.mk pre_cts.tcl post_cts.tcl \
+		clock_trunk.tcl clock_balance.tcl hold_cells.tcl)
 $(TOP_BUILD)/grt.sha: FORCE
-	@$(TOP_STAMP) $@ $(TOP_FLOW)/route.mk
+	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,route.mk hold_cells.tcl)
 $(TOP_BUILD)/eco.sha: FORCE
-	@$(TOP_STAMP) $@ $(TOP_FLOW)/eco.tcl
+	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,eco.tcl hold_cells.tcl) $(abspath flow/port_buffers.tcl)
 $(TOP_BUILD)/finish.sha: FORCE
 	@$(TOP_STAMP) $@ $(TOP_FLOW)/layer_rc.tcl $(TOP_PARTITION_GDS)
 
