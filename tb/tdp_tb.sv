@@ -20,6 +20,10 @@ module tdp_tb;
   localparam int RESET_GRACE = 8;
   localparam int READY_GRACE = 6;
 
+  // phy_rd_data may still take the beats of reads cut by a core reset up to this many cycles
+  // after the reset input falls, and holds from then on
+  localparam int DATA_GRACE = 5;
+
   // Register addresses
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
@@ -224,6 +228,7 @@ module tdp_tb;
   int pattern_current [PCS];
   int pattern_run [PCS];
   bit last_ready = 1'b0;
+  beat_t reset_read_data [PCS];
 
   // Sample history
   lanes_t reset_lanes;
@@ -377,6 +382,10 @@ module tdp_tb;
     int free_sids [$];
     if (mode == 0)
       return random_below(4);
+    if (mode == 3) begin
+      int slot = cycle + 8 + align_of[0];
+      return (read ? read_slot_free(pc, slot) : write_slot_free(pc, slot)) ? 0 : -1;
+    end
     if (mode == 2) begin
       write_rotation[pc] = (write_rotation[pc] + 1) % 3;
       return write_rotation[pc];
@@ -774,6 +783,16 @@ module tdp_tb;
         if (phy_wr_ready !== '0)
           fail($sformatf("phy_wr_ready is %h %0d cycles into core reset", phy_wr_ready, cycle - reset_cycle));
       end
+
+      // Read data held in reset
+      for (int pc = 0; pc < PCS; pc++) begin
+        beat_t data = phy_rd_data[256*pc +: 256];
+        if (cycle == reset_cycle + DATA_GRACE)
+          reset_read_data[pc] = data;
+        else if (cycle > reset_cycle + DATA_GRACE && data !== reset_read_data[pc])
+          fail($sformatf("PC %0d: phy_rd_data changed %0d cycles into core reset", pc, cycle - reset_cycle));
+      end
+
       if (judged) begin
         if (phy_rd_valid !== '0)
           fail("phy_rd_valid high during core reset");
@@ -1550,9 +1569,16 @@ module tdp_tb;
     gen_ce_mask = 16'h00F0;
     wait_cycles(150 + random_below(20));
 
+    // Reads of SID 0 (align 2) only, so that every PC has a beat in each read stage at the reset
+    gen_read_sid_mode = 3;
+    wait_cycles(20);
+
     // Core reset in mid-traffic, with ring accesses refused during it
-    #(period_ns * 0.31);
+    // Let the reset fall before the sampling edge. Only then does the last beat that the reset
+    // cuts reach phy_rd_data exactly DATA_GRACE cycles later, so a beat one cycle late is seen.
+    #(period_ns * 0.7);
     rst_core_n = 1'b0;
+    gen_read_sid_mode = 1;
     wait_cycles(30);
     ring_access(1'b0, top_address(REG_ID), '0, kind, value, abandoned);
     if (abandoned || kind !== 2'd3)
