@@ -97,7 +97,7 @@ foreach pin $partition_pins {
   lassign $pin inst pin_x pin_y
   set index [lsearch -exact $columns $pin_x]
   set offset [expr { $pin_y > $spine_y ? -6.0 : 6.0 }]
-  set name ck_branch_[string map {[ _ ] _ . _} [$inst getName]]
+  set name ck_branch_[string map {\\ {} [ _ ] _ . _} [$inst getName]]
   set branch [trunk_buffer $name $branch_cell $pin_x [expr { $pin_y + $offset }] [dict get $taps $index]]
   [$inst findITerm ck_core] connect $branch
 }
