@@ -65,7 +65,8 @@ file that was not built. Netlists, GDS, parasitics and logs are built, never com
      - this guide and "Dunleer-TDP platform"
 
 The manifest names the run that made each layout. The figures in this guide come from the
-partition of run tdp_channel route 2 and the eighth layout of the top (run dunleer_tdp route 6).
+partition of run tdp_channel route 3 and the twelfth layout of the top (run dunleer_tdp route 7),
+except where a figure names another run.
 What the platform copy removes from the kit, and why, is described in "Dunleer-TDP platform".
 
 Each timing model is written in a session of its own, from constraints that set no port driver,
@@ -157,8 +158,10 @@ Clocks
 ------
 
 `ck_core` enters on the west edge at (0, 384.876) um on M4, and `ck_ring` at (0, 384.784) um on
-M6. The two clocks are asynchronous. The top's clock tree balances its own registers with the
-eight partition clock pins, and each partition's own tree starts at its pin.
+M6. The two clocks are asynchronous. `ck_core` runs an H-tree along the spine's centre line to
+four taps, one at each partition column, which feed the eight partition clock pins and the top's
+registers of their quarter ("Dunleer-TDP plan", Clock distribution). Each partition's own tree
+starts at its pin.
 
 Because every port budget counts from the mean clock arrival at the port registers, the die's
 registers at the other end of each port must see their clock edge when the quadrant's port
@@ -169,7 +172,7 @@ The table is the one place where the insertion figures stand. They are measured 
 latest layout and will change with the top's clock tree, so take them again from each new
 layout's sign-off timing reports.
 
-.. list-table:: Clock insertion, measured on the eighth layout (run dunleer_tdp route 6)
+.. list-table:: Clock insertion, measured on the twelfth layout (run dunleer_tdp route 7)
    :header-rows: 1
    :widths: 12 10 50 14
 
@@ -179,16 +182,16 @@ layout's sign-off timing reports.
      - arrival
    * - `ck_core`
      - SS
-     - ``u_slot_seq.g_pc[3].u_slot_pc.tag_addr[6][15]``
-     - 906.7 ps
+     - ``u_slot_seq.g_pc[10].u_slot_pc.tag_addr[6][4]``
+     - about 782 ps
    * - `ck_core`
      - TT
-     - ``g_channel[2].g_phy[0].u_phy_stage.write_data[180]``
-     - 704.0 ps
+     - ``u_slot_seq.g_pc[11].u_slot_pc.tag_addr[6][6]``
+     - 656.3 ps
    * - `ck_core`
      - FF
-     - ``g_channel[2].g_phy[0].u_phy_stage.read_data_n[189]``
-     - 586.7 ps
+     - ``u_slot_seq.g_pc[11].u_slot_pc.tag_addr[12][16]``
+     - 566.1 ps
    * - `ck_ring`
      - SS
      - ``u_ring_slave.cross_addr[9]``
@@ -203,8 +206,11 @@ layout's sign-off timing reports.
      - 69.4 ps
 
 Each arrival is the late arrival at the register's clock pin from the quadrant's clock pin, with
-the 5% late derate, in the setup reports of the functional mode from sign-off's checks on the
-eighth layout. At SS the core insertion is about one period.
+the 5% late derate, in the functional mode's timing reports of sign-off's run on the twelfth
+layout. The SS figure is the PHY stage registers' early arrival there (708 ps) with the derate
+turned from early to late, since the reference register itself stands in no reported path. The
+`ck_ring` figures are those of the eighth layout (run dunleer_tdp route 6), and were not taken
+again. The eighth layout's stock tree put `ck_core` at 906.7 ps at SS.
 
 Resets
 ------
@@ -258,8 +264,8 @@ chains               flops each        output
 31                   2,210             not inverted
 ===================  ================  =====================================================
 
-These figures come from the scan shift check of the eighth layout's final netlists, which shifted
-all 85,724 flops of the 32 chains without a mismatch (run dunleer_tdp route 6). A shift of the
+These figures come from the scan shift check of the twelfth layout's final netlists, which shifted
+all 85,724 flops of the 32 chains without a mismatch (run dunleer_tdp route 7). A shift of the
 longest chain takes about 27 us at 100 MHz.
 
 Power
@@ -284,9 +290,9 @@ within 14 um of each die edge, and every point lies on an M9 pin shape of its ow
 ``scripts/bump_sources.py --pitch 43.2 --every 4 --start VDD=1`` prints the same points from the
 quadrant's final DEF.
 
-The quadrant takes 486.7 mW in sign-off's power check of the eighth layout: 45.07 mW in
-each partition, 12 mW of it in the SRAMs, and 126.2 mW in the top's own cells (run dunleer_tdp
-route 6).
+The quadrant takes 474.1 mW in sign-off's power check of the twelfth layout: 45.07 mW in
+each partition, 12 mW of it in the SRAMs, and 113.5 mW in the top's own cells (run dunleer_tdp
+route 7).
 
 The specification allows a static drop of 2.5% on each rail. The quadrant spends all of it: 1.0%
 inside each partition from its M6 pins, and 1.5% in the top from the bump points to the partition
@@ -361,11 +367,11 @@ Each view was compared with the layout that it stands for.
      - result
    * - partition abstract and GDS
      - sign-off's macros check, in which the cut M6 supply pins agree with the partition's GDS
-     - pass, run dunleer_tdp route 6
+     - pass, run dunleer_tdp route 7
    * - partition timing models
      - the hand-off's own check, 30 sampled ports for each kind of arc (setup, hold, late and
        early delay) timed by OpenSTA on the routed netlist and the corner's parasitics
-     - pass at SS, TT and FF, ``checks/``
+     - pass at SS, TT and FF on the layout of run tdp_channel route 2, ``checks/``
    * - partition view sessions
      - one session per corner, reading that corner's libraries only, from constraints with no
        port driver
@@ -375,17 +381,18 @@ Each view was compared with the layout that it stands for.
      - the FF file is identical but for its date line
    * - partition netlist
      - equivalence with the RTL and scan shift of every chain
-     - pass, run tdp_channel route 2
+     - pass, run tdp_channel route 3
    * - top netlist
-     - equivalence with the RTL
-     - pass, run dunleer_tdp route 5
-   * - top netlist, eighth layout
-     - scan shift of every chain and flat timing of both levels' netlists and parasitics
-     - pass, run dunleer_tdp route 6
+     - equivalence with the RTL, and scan shift of every chain
+     - pass, run dunleer_tdp route 7
+   * - top netlist, twelfth layout
+     - flat timing of both levels' netlists and parasitics
+     - setup -64.3 ps at SS (see Known limits), hold +6.9 ps at FF, run dunleer_tdp route 7
    * - top timing models
      - the hand-off's own checks, as for the partition, on the top's routed netlist and
        parasitics, with the reset and scan ports left out
-     - pass at SS and TT, FF not checked, ``checks/``
+     - pass at SS and TT on the eighth layout (run dunleer_tdp route 6), FF not checked,
+       ``checks/``
    * - top view sessions
      - as for the partition
      - pass, ``checks/``
