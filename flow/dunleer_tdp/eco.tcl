@@ -31,12 +31,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed off their port's name"
 
-# Extract, then read the constraints again on the extraction
-#   The SPEF is read a second time because a load set in the SDC is timed
+# Extract as sign-off does, then read the constraints again on it
+#   The extraction runs in OpenROAD on the written DEF (extract.tcl). The
+#   SPEF is read a second time because a load set in the SDC is timed
 #   wrongly until then.
 proc read_extraction { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/$name.def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  set ::env(EXTRACT_LEFS) [concat [glob $::env(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef] $::env(ADDITIONAL_LEFS)]
+  set ::env(EXTRACT_VIA_RC) $::env(PLATFORM_DIR)/setRC.tcl
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(TOP_FLOW_DIR)extract.tcl \
+    > $::env(LOG_DIR)/$name.extract.log 2>@1
+  file delete $::env(EXTRACT_DEF)
   foreach pass {1 2} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef

@@ -80,7 +80,7 @@ $(TOP_BUILD)/cts.sha: FORCE
 $(TOP_BUILD)/grt.sha: FORCE
 	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,route.mk hold_cells.tcl)
 $(TOP_BUILD)/eco.sha: FORCE
-	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,eco.tcl hold_cells.tcl) $(abspath flow/port_buffers.tcl)
+	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,eco.tcl hold_cells.tcl extract.tcl) $(abspath flow/port_buffers.tcl)
 $(TOP_BUILD)/finish.sha: FORCE
 	@$(TOP_STAMP) $@ $(TOP_FLOW)/layer_rc.tcl $(TOP_PARTITION_GDS)
 
