@@ -106,8 +106,11 @@ Sign-off of the twelfth layout
 ------------------------------
 
 The whole sign-off run of the twelfth layout (``signoff run
-signoff/dunleer_tdp.toml -j 12 --record``, cores 0 to 11) started at 05:19.
-Its checks' verdicts, as far as they had come when this was written:
+signoff/dunleer_tdp.toml -j 12 --record``, cores 0 to 11) started at 05:19
+and did not end: its machine was shut down before it ended, so it left no
+record. When it was last read, 2 h 33 min after its start, the routing check
+had done 20 strips, the DRC 251 of its 1,988 windows, and LVS had not
+started. Its checks' verdicts then:
 
 ==================================  =========  =============================================
 check                               verdict    figure
@@ -116,13 +119,20 @@ lock, size, structure, design,      PASS
 bench, crossings, placement,
 coverage, equiv, gatesim, rtl,
 mutants, parasitics, electrical,
-corners, grid, macros
+corners, grid, macros, sdc,
+exceptions, constrained, clocks
 power                               PASS       113.5 mW for the top's cells (126.2 mW on the
                                                eighth), 474.1 mW for the quadrant; hold cells
                                                5.4 mW (about 19 mW on the eighth)
 slack                               FAIL       setup at SS -64.3 ps on 34 of 43,885 endpoints,
                                                see below; hold +6.9 ps at FF, +29.1 ps at SS
                                                (+8.4 ps at FF on the eighth)
+ir                                  FAIL       VSS 1.506% against 1.5%, three cells beyond it,
+                                               the worst ``clkbuf_5_7__f_ck_leaf_root_0``
+                                               at (30.3, 432.0) um at the west end; VDD
+                                               1.124% at the east end (x = 1,374 um); the
+                                               partitions' supplies 0.245% and 0.40%
+routing, drc, lvs                   none       not ended (see above)
 ==================================  =========  =============================================
 
 Clock insertion from sign-off's reports, with the 5% derate taken out:
@@ -171,12 +181,16 @@ the top's, and every path from a partition into the spine loses that. This
 is the case that the review listed as C1. The third kind, on the PHY
 inputs that hold cells pad, misses by at most 9.0 ps.
 
-The flow's ECO read none of these misses; its timing differs from
-sign-off's there by up to 64 ps, and the cause is not yet measured. The next
-step is to balance the groups again in the ECO on the routed extraction,
-against the partitions' pins plus their view's insertion, to time the
-cross-tap paths as sign-off does, one corner at a time, and to give them a
-margin or a common tap. Flat timing agrees with sign-off (-64.3 ps setup at
+The flow's ECO read none of these misses. Loaded in the layout tool with
+the ECO's own extraction, the worst path reads +18.2 ps, and with sign-off's
+parasitics -64.5 ps (sign-off: -64.3 ps), so the timers agree and the
+extractions do not. The layout tool's extraction gives the spine's long
+repeated wires about 12% less delay than sign-off's OpenRCX (611 against
+686 ps over the worst path's ten repeater steps), and the partition pins'
+clock the same (610.8 against 613.6 ps late). The ECO now extracts as
+sign-off does: it writes the DEF and runs OpenROAD's extraction with the
+kit's rules and via resistances (``flow/dunleer_tdp/extract.tcl``), and
+repairs on that. Flat timing agrees with sign-off (-64.3 ps setup at
 SS, +6.9 ps hold at FF; shift mode +319.4 and +6.9 ps).
 
 The project's own checks on the twelfth layout: scan shift of all 32

@@ -1,0 +1,111 @@
+dunleer_tdp: length and memory of the whole sign-off run
+=========================================================
+
+A whole sign-off run of the top did not end within a working session up to
+the eighth layout: the sixth layout's run was ended after 4 h 40 min in its
+IR check, and the checks that had not run by then were estimated at about
+three hours more on this machine (15 cores, 47 GB and 40 GB of swap). This
+record gives what each check took and what in the design drives it, what
+was changed at those causes, and the twelfth layout's whole run.
+
+What each check took up to the eighth layout
+--------------------------------------------
+
+Times are those of each check's tool runs, from their logs, in the sixth
+layout's whole run (commit 1c0048c) and the eighth layout's checks run
+alone (runs dunleer_tdp route 5 and route 6). The run schedules one timing
+tool at a time on the top's database (444 MB), whose sessions took about
+13 GB each, and sign-off's own process held 9 GB outside its DRC.
+
+=====================  =================================  ==========  ==============================================
+check                  time                               memory      what drives it
+=====================  =================================  ==========  ==============================================
+timing (func, shift    5 to 6 min a corner and mode,      13 GB each  1.35 million instances, 1.2 million of them
+at SS, TT, FF)         one at a time                                  fill and decap cells
+constraint audits      about 1 h 30 min a mode, one mode  2 to 3 GB   8,907 ports: the audit times each port's
+(sdc, exceptions,      after the other; on the eighth                 budget, about 0.3 s a port, twice (46 min
+constrained, clocks)   layout's func SS, 26,743 SDC                   for the first pass at one core)
+                       lines and 39,093 data pins took
+                       7 min, each pass over the ports
+                       46 min
+grid                   17 to 25 min a net                 13 GB       every instance's supply pins, fill included
+ir                     42 and 46 min (VDD, VSS)           13 GB       the grid's nodes and every instance's load
+power                  8 min                              13 GB       the activity of every net
+routing                about 26 strips, 1 to 2 min        12 GB       the die's area in tiles of 17 um
+                       alone, 2 to 7 min with others
+drc                    2 h 20 min for 1,988 of 9,940      38 to 44    the windows' markers: about 1,600 a window
+                       windows                            GB          of rules that sign-off does not judge, on
+                                                                      the grid's via arrays (V7.M8, V5.M6,
+                                                                      V6.M7, V2.M3, V4.M5 AUX.2), which sign-off's
+                                                                      process collects
+=====================  =================================  ==========  ==============================================
+
+The DRC windows held back every other job while sign-off's process grew,
+and a first checks-alone run that included drc had to be stopped for it.
+
+What changed at those causes
+----------------------------
+
+Three causes are in the design, and the eleventh and twelfth layouts
+remove most of them (``dunleer_tdp_route_7.rst``):
+
+* Fill: 1,202,904 decap and filler cells filled the 95% of the spine's rows
+  that hold no cell. Fill now stays within 2 um of a cell or tap, which
+  leaves 324,631.
+* Hold cells: about 45,000 BUFx2 and BUFx4 cells padded the PHY inputs
+  against a clock insertion of 965 ps. The clock trunk brings the top's
+  registers to about 740 ps, and hold repair uses the kit's HB3xp67 and
+  HB4xp67, which leaves 20,597 hold cells.
+* The instance count falls from 1,348,965 to 447,502, and the DEF from
+  323 to 225 MB.
+
+Two causes are not in the design's size. The constraint audits go by the
+8,907 ports of the interface, each with its budget from the port registers'
+mean arrival, and the DRC's memory by the grid's via arrays, whose markers
+belong to rules that sign-off does not judge. Both stay.
+
+The twelfth layout's whole run
+------------------------------
+
+The whole run of the twelfth layout (commit 3d4cb8a; ``signoff run
+signoff/dunleer_tdp.toml -j 12 --record``, pinned to cores 0 to 11, started
+at 05:19) ran beside the project's own checks and the thirteenth layout's
+ECO on cores 12 to 14. It schedules several tool runs at once now, where the
+eighth layout's runs had one timing tool at a time. Its tool runs took:
+
+=====================  ==================================  =========================================
+check                  twelfth layout                      against the eighth
+=====================  ==================================  =========================================
+timing (6 corners and  25 min for all six, side by side    5 to 6 min each, one at a time
+modes)
+grid                   44 min for both nets                17 to 25 min a net: the rails and their
+                                                           vias, not the fill, set it
+power                  12 min                              8 min
+ir                     42 min for VDD, VSS started at      42 and 46 min
+                       06:48
+macros                 2 min
+mutants, gatesim,      24, 11 and 5 min                    minutes
+bench, coverage
+routing                20 strips in 92 min, beside the     26 strips at 1 to 7 min
+                       IR and DRC runs
+drc                    windows cut in 17 min, then about   1,988 windows in 2 h 20 min
+                       100 to 110 s a window on one core:
+                       251 of 1,988 windows after 52 min
+=====================  ==================================  =========================================
+
+The run did not end: its machine was shut down before its routing check,
+DRC and LVS had ended, and it left no record
+(``dunleer_tdp_route_7.rst``). Memory stayed at or below 43 GB in all, with sign-off's own process at
+19.6 GB at its peak and each large timing or IR tool at about 12 GB, and
+about 2 GB of swap in use.
+
+The fill and hold cells that were removed shortened the timing and grid
+runs only a little, and the DRC windows now set the run's length: at about
+100 s of one core each, the 1,988 windows that sign-off samples need about
+55 core-hours, or five hours or more on the cores that the other checks
+leave free. A window holds the top's grid where the spine's rows run (the
+rails' via stacks to M7 every 10.8 um carry most of the windows' 1,800
+markers of rules that sign-off does not judge) and the partitions' merged
+layout where they stand. The next step at this cause is in the design: rows,
+rails and their via stacks only where the spine's cells stand, since 95% of
+the spine's row area holds no cell.
