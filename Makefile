@@ -291,12 +291,14 @@ include tools/checks.mk
 
 # Whole sign-off of both levels from a clean checkout, then the project's own checks
 # Every step runs even after a failure, so one call lists all the open work.
+# Both runs write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory views-tdp_channel finish-tdp_channel || failed="$$failed partition-layout"; \
-	signoff run signoff/tdp_channel.toml --out $(CHANNEL_DIR)/so_full || failed="$$failed tdp_channel"; \
+	signoff run signoff/tdp_channel.toml $(SIGNOFF_FLAGS) --out $(CHANNEL_DIR)/so_full || failed="$$failed tdp_channel"; \
 	$(MAKE) --no-print-directory finish-dunleer_tdp || failed="$$failed top-layout"; \
-	signoff run signoff/dunleer_tdp.toml --out $(TOP_DIR)/so_full || failed="$$failed dunleer_tdp"; \
+	signoff run signoff/dunleer_tdp.toml $(SIGNOFF_FLAGS) --out $(TOP_DIR)/so_full || failed="$$failed dunleer_tdp"; \
 	for check in rc-tdp_channel margins-tdp_channel scan-shift-tdp_channel scan-shift-dunleer_tdp \
 		xcheck flat-timing; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
