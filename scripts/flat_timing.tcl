@@ -32,8 +32,42 @@ if {[catch {
     }
 
     # Constrain as after the clock tree
+    #   The SDC's port budgets count from the mean clock arrival of the
+    #   registers that the level's own timing sees. In the level's sign-off
+    #   each partition copy is one timing view, so its registers are not
+    #   among them; here they are flat, and would move the mean by some
+    #   50 ps towards the partitions' latency. While the SDC is read, the
+    #   register list leaves out the registers inside each partition copy,
+    #   so that the budgets count from the same reference as the level's.
+    set ::flat_copies {}
+    foreach entry $::env(FLAT_SPEF) {
+        if {[regexp {^([^=]+)=} $entry -> instance]} { lappend ::flat_copies "$instance/" }
+    }
+    set ::flat_left_out 0
+    rename ::sta::all_registers ::sta::flat_all_registers
+    proc ::sta::all_registers {args} {
+        set found [uplevel 1 [list ::sta::flat_all_registers {*}$args]]
+        if {![llength $::flat_copies]} { return $found }
+        set kept {}
+        foreach object $found {
+            set name [sta::get_full_name $object]
+            set inside 0
+            foreach prefix $::flat_copies {
+                if {[string first $prefix $name] == 0} { set inside 1; break }
+            }
+            if {$inside} { incr ::flat_left_out } else { lappend kept $object }
+        }
+        return $kept
+    }
     set ::clock_tree_built 1
     read_sdc $::env(FLAT_SDC)
+    rename ::sta::all_registers {}
+    rename ::sta::flat_all_registers ::sta::all_registers
+    puts "flat_timing: $label: budgets count from the level's own registers,\
+        [llength $::flat_copies] partition copies and $::flat_left_out register pins left out"
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+        puts "flat_timing: $label: reference of [lindex [split $key ,] 0]: [sta::get_full_name $pin]"
+    }
     set_propagated_clock [all_clocks]
 
     # Report the worst path and its slack
