@@ -48,6 +48,14 @@ dunleer_tdp, ECO misses        ECO        0.0       0         +8.2       none   
 dunleer_tdp, ECO misses        slack      +5.5      0         +8.4       none                  n/a    n/a
 dunleer_tdp, M9 straps         ECO        0.0       0         +8.3       none                  0      n/a
 dunleer_tdp, M9 straps         slack      +7.0      0         +8.4       none                  n/a    n/a
+tdp_channel, fitted RC         placement  -38.3     n/a       -8.6       n/a                   n/a    n/a
+tdp_channel, fitted RC         ECO        +4.0      0         0.0        none                  0      n/a
+tdp_channel, fitted RC         slack      n/a       n/a       -0.25      none                  n/a    n/a
+tdp_channel, kit RC again      sign-off   +6.9      0         +1.0       none                  0      5,620
+dunleer_tdp, clock trunk       ECO        0.0       0         +4.8       none                  0      n/a
+dunleer_tdp, clock trunk       slack      -64.3     -300      +6.9       none                  n/a    n/a
+dunleer_tdp, ECO on OpenRCX    ECO        0.0       0         +4.8       none                  0      16,570
+dunleer_tdp, ECO on OpenRCX    slack      0.0       0         +4.9       none                  n/a    16,570
 =============================  =========  ========  ========  =========  ====================  =====  ==========
 
 The DRC column counts the router's violations, and in sign-off rows the kit's deck's
@@ -55,7 +63,13 @@ markers of judged rules in the windows that sign-off sampled (1,988 of 9,940): i
 first such row all of one rule (M5.W.3, see ``dunleer_tdp_route_2.rst``), none since
 the field's pin shapes joined the partition's GDS. Rows named slack are sign-off's slack
 check alone (``dunleer_tdp_route_3.rst`` to ``dunleer_tdp_route_6.rst``). The sign-off
-row of the edge straps comes from the sixth layout's whole run.
+row of the edge straps comes from the sixth layout's whole run. The clock trunk rows are
+the twelfth layout (its ECO's figures by the layout tool's own extraction, its slack
+row from its whole run, which did not end), and the rows of the ECO on OpenRCX the
+thirteenth (``dunleer_tdp_route_7.rst``). The fitted RC rows are the partition's
+attempt of ``tdp_channel_rc_1.rst``, whose sign-off run was stopped after its slack
+check failed; the kit RC row is its rebuild with the kit's values (route 3), whose
+whole run passed twice, on commits abb72cc and 79e0252.
 
 The records:
 
@@ -87,3 +101,11 @@ The records:
   of the partitions' IR figure, the eighth layout's supply pin segments and
   second M9 straps, and its checks (``dunleer_tdp.png``,
   ``dunleer_tdp_eighth.txt``).
+* ``tdp_channel_rc_1.rst``: the per-layer RC fit from extraction, the partition
+  laid out with it and its sign-off miss, and the partition rebuilt with the
+  kit's values (route 3).
+* ``dunleer_tdp_route_7.rst``: the top's clock trunk, hold cells and fill (the
+  eleventh and twelfth layouts), the twelfth layout's whole run and setup
+  miss, and the thirteenth layout's ECO on sign-off's extraction.
+* ``dunleer_tdp_runtime.rst``: what each check of the top's whole run takes
+  and what in the design drives it.

@@ -195,3 +195,99 @@ SS, +6.9 ps hold at FF; shift mode +319.4 and +6.9 ps).
 
 The project's own checks on the twelfth layout: scan shift of all 32
 chains (85,724 flops) passes; flat timing fails on the setup miss above.
+
+The thirteenth layout
+---------------------
+
+The thirteenth layout (commit 2cfb4eb, rebuilt from the committed files at
+commit 79e0252 on a new machine: the partition in 2 min, the top in 7 min)
+differs from the twelfth only in the ECO, which now repairs on OpenROAD's
+extraction. Its first round read -90.1 ps of setup and -10.1 ps of hold on
+that extraction, and ended at 0.0 ps and +4.8 ps, with 5,131 hold buffers
+and 1,752 cells resized; the DEF holds 448,487 instances (447,502 on the
+twelfth).
+
+Sign-off's timing checks alone on it (``signoff run signoff/dunleer_tdp.toml
+--only parasitics,slack,electrical,corners,placement -j 12``, 7 min) pass
+parasitics, electrical, corners and placement, and every slack item:
+
+==========================  ==============  ===================================================
+item                        slack (ps)      worst path
+==========================  ==============  ===================================================
+setup, func, SS             0.0             ``g_channel[7].u_channel/scan_out[15]`` to
+                                            ``scan_lockup_31/D``
+setup, func, TT and FF      +88.2, +157.5
+hold, func, FF              +4.9            ``phy_wr_data[1495]`` to channel 2's PHY stage
+hold, func, SS and TT       +28.3, +12.7    ``ring_in_frame[41]`` to ``u_ring_slave.cross_addr[9]``
+setup, shift, SS            +319.4
+output setup and hold       +165.8, +50.4   PHY read outputs
+==========================  ==============  ===================================================
+
+The slack check then failed only because the pending list still held the
+setup row, which came off. The partition's whole run on the rebuilt
+partition (commit 79e0252, ``--record``) gives SIGNOFF PASS with setup
++6.9 ps, hold +1.0 ps and 45.07 mW, as on route 3.
+
+The thirteenth layout's whole run
+---------------------------------
+
+The whole sign-off run of the thirteenth layout (``signoff run
+signoff/dunleer_tdp.toml -j 14 --record``, cores 0 to 13, commit 79e0252,
+started at 10:48) ended after 1 h 23 min with SIGNOFF FAIL: 27 checks pass,
+LVS fails and the IR drop stays open on its pending row. Its figures are in
+``signoff.csv`` and an excerpt in ``dunleer_tdp_signoff.txt``.
+
+==================================  =========  =============================================
+check                               verdict    figure
+==================================  =========  =============================================
+lock, size, structure, design,      PASS       setup 0.0 ps at SS, hold +4.9 ps at FF;
+bench, crossings, placement,                   474.6 mW for the quadrant; 96,209 timed
+coverage, equiv, gatesim, rtl,                 endpoints
+mutants, parasitics, electrical,
+corners, power, slack, grid,
+macros, exceptions, clocks,
+constrained, sdc, levels, goals
+routing                             PASS       over the whole die
+drc                                 PASS       1,988 of 9,940 windows; 1,862,943 markers of
+                                               16 rules that stock blocks break too
+ir                                  OPEN       VSS 1.536% (10.8 mV) at
+                                               ``clkbuf_5_7__f_ck_leaf_root_0_net`` (30.3,
+                                               432.0) um, ten cells beyond 1.5%; VDD 1.13%
+lvs                                 FAIL       wells: 4,165 n-wells reach no tap, where the
+                                               ECO took fill out of the open stretches of
+                                               row between cells and taps
+==================================  =========  =============================================
+
+The IR drop maps
+~~~~~~~~~~~~~~~~
+
+VSS drops about twice as far as VDD everywhere: medians 0.55 and 0.13 mV in
+the middle of the spine, 6.28 and 3.44 mV in its west end (x < 45 um). Near
+a bump VSS already stands about 0.5 mV above VDD in the middle of the spine,
+and about 3 mV above it in the west end. The cause is the bump plan: each
+net's bumps stand on rows at y = 22.671 + 43.2k um, which lie on VDD's M8
+straps (y = 11.88 + 10.8k um) but midway between VSS's (y = 6.48 + 10.8k
+um), so a VSS bump's current runs 5.4 um along its M9 strap each way before
+it reaches M8. The VSS bump at (46.28, 368.27) um carries 3.9 mA along each
+of those stretches, where VDD's largest branch carries 1.8 mA on M8. The
+next step puts each net's bump rows on its own M8 straps.
+
+The LVS miss
+~~~~~~~~~~~~
+
+Fill that stayed within 2 um of the cells left 4,165 n-wells with no tap:
+a cell's n-well reaches a tap only through the wells of the cells and fill
+in between. The next step keeps the fill on the stretch of row between each
+cell and the nearer tap of its row as well.
+
+Flat timing and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing first read -17.2 ps of setup on a PHY input, where sign-off
+reads 0.0 ps: the SDC's budgets count from the mean clock arrival of the
+registers that the timer sees, and flat the partitions' registers moved
+that mean by about 50 ps. With the partitions' registers left out of the
+mean while the SDC is read, as in the level's sign-off, it reads setup
+0.0 ps and hold +4.9 ps at FF in the functional mode, and +319.4 and
++4.9 ps in shift mode. Scan shift was not run again on the thirteenth
+layout.

@@ -109,3 +109,47 @@ markers of rules that sign-off does not judge) and the partitions' merged
 layout where they stand. The next step at this cause is in the design: rows,
 rails and their via stacks only where the spine's cells stand, since 95% of
 the spine's row area holds no cell.
+
+The thirteenth layout's whole run
+---------------------------------
+
+The machine that the thirteenth layout was rebuilt on has the same 15 cores
+and 47 GB but no swap. A first whole run (``signoff run
+signoff/dunleer_tdp.toml -j 12 --record``, started at 10:29) ran beside CI,
+whose steps time the top's synthesized netlist and run its mutants; after
+9 min 21 s, with its checks up to rtl passed, the kernel ended sign-off's
+own process (21 GB resident) for want of memory, and the run left no
+verdict. A whole run of the top therefore needs the machine to itself: its
+own peak was 43 GB on the twelfth layout, which leaves no room for a second
+large job without swap. The run was started again at 10:48 with nothing
+else large on the machine (``-j 14`` on cores 0 to 13) and 24 GB of swap
+added to the machine.
+
+That run ended after 1 h 23 min (SIGNOFF FAIL on LVS, the IR drop open;
+``dunleer_tdp_route_7.rst``). The time at which each check ended, counted
+from the run's start:
+
+=====================  ==============
+check                  ended after
+=====================  ==============
+bench, equiv, gatesim  2 to 5 min
+power, slack, corners  7 to 9 min
+mutants                16 min
+grid                   22 min
+macros                 23 min
+ir                     43 min
+constraint audits      65 min
+lvs                    76 min
+routing                81 min
+drc                    82 min
+=====================  ==============
+
+The DRC's 1,988 windows took about 80 minutes where the twelfth layout's
+run had judged 251 in 52 minutes: with the machine to itself the run gave
+the windows all its 14 cores, and the eighth layout's 1.2 million fill
+cells are gone from them. Memory, with the project's flat timing running
+beside it on one core, took the machine's 47 GB and up to 7 GB of the
+added swap. The whole run of the top therefore ends well within the five
+hours that a session allows it, on a machine of this kind with about
+55 GB of memory and swap; with the fill that the next step adds for the
+wells, its time is to be measured again.

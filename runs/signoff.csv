@@ -1,4 +1,20 @@
 name,figure,value
+dunleer_tdp,bench_cycles,3084
+dunleer_tdp,bench_read_tbps,4.506
+dunleer_tdp,bench_write_tbps,4.506
+dunleer_tdp,cell_area_um2,16570.4
+dunleer_tdp,core_area_um2,373849
+dunleer_tdp,die_area_um2,981396
+dunleer_tdp,excepted_endpoints,404
+dunleer_tdp,exceptions,18
+dunleer_tdp,hold_slack_ns,0.004887
+dunleer_tdp,max_delays_ns,0.909
+dunleer_tdp,period_ns,0.909
+dunleer_tdp,power_mw,474.602
+dunleer_tdp,setup_slack_ns,0
+dunleer_tdp,synth_cells,30531
+dunleer_tdp,timed_endpoints,96209
+dunleer_tdp,wire_length_um,4.33178e+06
 tdp_channel,bench_cycles,3084
 tdp_channel,bench_read_tbps,4.506
 tdp_channel,bench_write_tbps,4.506

@@ -35,11 +35,18 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch of one net along a strap, um")
     parser.add_argument("--every", type=int, default=1, help="use every Nth strap of a net")
+    parser.add_argument("--land", metavar="LAYER",
+                        help="move each bump along its strap onto the nearest strap of its net on LAYER,"
+                             " so that its current goes straight down")
     parser.add_argument("--start", action="append", default=[], metavar="NET=K",
                         help="begin a net's straps at its Kth from the west (default 0)")
     args = parser.parse_args()
 
-    found = straps(Path(args.def_file).read_text(), args.layer)
+    text = Path(args.def_file).read_text()
+    found = straps(text, args.layer)
+    landing = straps(text, args.land) if args.land else {}
+    if args.land and not all(net in landing for net in found):
+        parser.error(f"--land {args.land}: a net has no strap on that layer")
     start = {}
     for item in args.start:
         net, _, first = item.partition("=")
@@ -53,7 +60,16 @@ def main():
                 continue
             y = low + args.pitch / 2
             while y < high:
-                points.append(f'["{args.layer}", {x:.3f}, {y:.3f}]')
+                at = y
+                if args.land:
+                    # horizontal straps: a stripe's y is its centre line
+                    lines = sorted({y0 for _, y0, y1, _ in landing[net] if y0 == y1})
+                    if not lines:
+                        parser.error(f"--land {args.land}: {net} has no horizontal strap there")
+                    at = min(lines, key=lambda line: (abs(line - y), line))
+                    if not low <= at <= high:
+                        parser.error(f"--land {args.land}: {net} bump at {x:.3f}, {y:.3f} leaves its strap")
+                points.append(f'["{args.layer}", {x:.3f}, {at:.3f}]')
                 y += args.pitch
         print(f"# {net}: {len(points)} points")
         print(f"sources.{net} = [" + ", ".join(points) + "]")
