@@ -259,11 +259,16 @@ for {set round 1} {$round <= 2} {incr round} {
 #   draw their current, and the empty stretches of row between are left
 #   empty. A fill run then ends in an open row, as rows end at the
 #   partitions.
+#   A cell's n-well reaches a tap only through the wells beside it, so
+#   fill also stays on the stretch of row between each cell and the
+#   nearer tap in that row: without it, LVS found n-wells with no tap.
 set fill_reach_um 2.0
 proc thin_fill { block reach_um } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { round($reach_um * $dbu) }]
   set cells [dict create]
+  set taps [dict create]
+  set logic [dict create]
   set fills {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -275,11 +280,75 @@ proc thin_fill { block reach_um } {
       lappend fills $inst
     } else {
       dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+      if { [$master getName] eq $::env(TAP_CELL_NAME) } {
+        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+      } else {
+        dict lappend logic [$box yMin] [list [$box xMin] [$box xMax]]
+      }
     }
   }
   dict for {row spans} $cells {
     dict set cells $row [lsort -integer -index 0 $spans]
   }
+  # Stretches between each logic cell and the nearer tap of its row, merged
+  # so that they don't overlap; fill on them is kept
+  set stretched 0
+  set tap_stretches [dict create]
+  dict for {row spans} $logic {
+    if { ![dict exists $taps $row] } {
+      continue
+    }
+    set row_taps [lsort -integer -index 0 [dict get $taps $row]]
+    set last [expr { [llength $row_taps] - 1 }]
+    set stretches {}
+    foreach span $spans {
+      lassign $span x_min x_max
+      # Last tap that starts at or left of the cell
+      set low 0
+      set high $last
+      if { [lindex $row_taps 0 0] > $x_min } {
+        set low -1
+      } else {
+        while { $low < $high } {
+          set mid [expr { ($low + $high + 1) / 2 }]
+          if { [lindex $row_taps $mid 0] <= $x_min } {
+            set low $mid
+          } else {
+            set high [expr { $mid - 1 }]
+          }
+        }
+      }
+      set best {}
+      set best_gap -1
+      if { $low >= 0 } {
+        set gap [expr { $x_min - [lindex $row_taps $low 1] }]
+        set best [list [lindex $row_taps $low 1] $x_min]
+        set best_gap $gap
+      }
+      if { $low + 1 <= $last } {
+        set gap [expr { [lindex $row_taps [expr { $low + 1 }] 0] - $x_max }]
+        if { $best_gap < 0 || $gap < $best_gap } {
+          set best [list $x_max [lindex $row_taps [expr { $low + 1 }] 0]]
+          set best_gap $gap
+        }
+      }
+      if { $best_gap > 0 } {
+        lappend stretches $best
+      }
+    }
+    set merged {}
+    foreach stretch [lsort -integer -index 0 $stretches] {
+      lassign $stretch s_min s_max
+      if { [llength $merged] > 0 && $s_min <= [lindex $merged end 1] } {
+        lset merged end 1 [expr { max([lindex $merged end 1], $s_max) }]
+      } else {
+        lappend merged [list $s_min $s_max]
+      }
+    }
+    incr stretched [llength $merged]
+    dict set tap_stretches $row $merged
+  }
+  puts "eco: $stretched stretches of row between cells and their nearer taps keep their fill"
   set removed 0
   foreach inst $fills {
     set box [$inst getBBox]
@@ -303,6 +372,28 @@ proc thin_fill { block reach_um } {
         }
         lassign [lindex $spans $index] x_min x_max
         if { [$box xMax] >= $x_min - $reach && [$box xMin] <= $x_max + $reach } {
+          set keep 1
+        }
+      }
+    }
+    if { !$keep && [dict exists $tap_stretches $row] } {
+      set spans [dict get $tap_stretches $row]
+      set low 0
+      set high [expr { [llength $spans] - 1 }]
+      while { $low < $high } {
+        set mid [expr { ($low + $high + 1) / 2 }]
+        if { [lindex $spans $mid 0] <= [$box xMin] } {
+          set low $mid
+        } else {
+          set high [expr { $mid - 1 }]
+        }
+      }
+      foreach index [list [expr { $low - 1 }] $low [expr { $low + 1 }]] {
+        if { $index < 0 || $index >= [llength $spans] } {
+          continue
+        }
+        lassign [lindex $spans $index] x_min x_max
+        if { [$box xMax] > $x_min && [$box xMin] < $x_max } {
           set keep 1
         }
       }
