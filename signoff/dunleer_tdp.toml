@@ -10,6 +10,13 @@ synth = "build/dunleer_tdp/synth/dunleer_tdp.v"
 def = "build/dunleer_tdp/final/dunleer_tdp.def"
 gds = "build/dunleer_tdp/final/dunleer_tdp.gds"
 
+# saturation of PC 15's error counters, too long a run for the main bench
+[[extra_bench]]
+top = "tdp_saturation_tb"
+files = ["sim/tdp_tsv_pkg.sv", "tb/tdp_tb_pkg.sv", "tb/tdp_saturation_tb.sv"]
+plusargs = ["+pc=15 +seed=1"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dunleer_tdp.func.sdc"]
