@@ -65,8 +65,8 @@ file that was not built. Netlists, GDS, parasitics and logs are built, never com
      - this guide and "Dunleer-TDP platform"
 
 The manifest names the run that made each layout. The figures in this guide come from the
-partition of run tdp_channel route 3 and the twelfth layout of the top (run dunleer_tdp route 7),
-except where a figure names another run.
+partition of run tdp_channel route 3 and the fourteenth layout of the top (run dunleer_tdp route
+8), except where a figure names another run.
 What the platform copy removes from the kit, and why, is described in "Dunleer-TDP platform".
 
 Each timing model is written in a session of its own, from constraints that set no port driver,
@@ -210,7 +210,9 @@ the 5% late derate, in the functional mode's timing reports of sign-off's run on
 layout. The SS figure is the PHY stage registers' early arrival there (708 ps) with the derate
 turned from early to late, since the reference register itself stands in no reported path. The
 `ck_ring` figures are those of the eighth layout (run dunleer_tdp route 6), and were not taken
-again. The eighth layout's stock tree put `ck_core` at 906.7 ps at SS.
+again. The eighth layout's stock tree put `ck_core` at 906.7 ps at SS. The thirteenth and
+fourteenth layouts keep the twelfth layout's clock tree and differ from it only in the timing
+ECO, and their insertion was not measured again.
 
 Resets
 ------
@@ -264,8 +266,8 @@ chains               flops each        output
 31                   2,210             not inverted
 ===================  ================  =====================================================
 
-These figures come from the scan shift check of the twelfth layout's final netlists, which shifted
-all 85,724 flops of the 32 chains without a mismatch (run dunleer_tdp route 7). A shift of the
+These figures come from the scan shift check of the fourteenth layout's final netlists, which
+shifted all 85,724 flops of the 32 chains without a mismatch (run dunleer_tdp route 8). A shift of the
 longest chain takes about 27 us at 100 MHz.
 
 Power
@@ -279,20 +281,22 @@ the feed points below, which are the points that sign-off's IR check of the top 
 =======  ==========================================  ======================  ======
 net      x (um)                                      y (um)                  points
 =======  ==========================================  ======================  ======
-VDD      13.880 + 43.2 k, k = 0 to 32                22.671 + 43.2 j,        528
+VDD      13.880 + 43.2 k, k = 0 to 32                22.680 + 43.2 j,        528
                                                      j = 0 to 15
-VSS      3.080 + 43.2 k, k = 0 to 32                 22.671 + 43.2 j,        528
+VSS      3.080 + 43.2 k, k = 0 to 32                 17.280 + 43.2 j,        528
                                                      j = 0 to 15
 =======  ==========================================  ======================  ======
 
 Each net's points stand on a 43.2 um grid on every fourth M9 strap of that net, with a column
-within 14 um of each die edge, and every point lies on an M9 pin shape of its own net in the quadrant's abstract.
-``scripts/bump_sources.py --pitch 43.2 --every 4 --start VDD=1`` prints the same points from the
-quadrant's final DEF.
+within 14 um of each die edge, and every point lies on an M9 pin shape of its own net in the
+quadrant's abstract. Each row of points lies over an M8 strap of its own net, so that a bump's
+current goes straight down to M8. The two nets' rows are therefore 5.4 um apart.
+``scripts/bump_sources.py --pitch 43.2 --every 4 --start VDD=1 --land M8`` prints the same points
+from the quadrant's final DEF.
 
-The quadrant takes 474.1 mW in sign-off's power check of the twelfth layout: 45.07 mW in
-each partition, 12 mW of it in the SRAMs, and 113.5 mW in the top's own cells (run dunleer_tdp
-route 7).
+The quadrant takes 474.6 mW in sign-off's power check of the fourteenth layout: 45.07 mW in
+each partition, 12 mW of it in the SRAMs, and 114.0 mW in the top's own cells (run dunleer_tdp
+route 8).
 
 The specification allows a static drop of 2.5% on each rail. The quadrant spends all of it: 1.0%
 inside each partition from its M6 pins, and 1.5% in the top from the bump points to the partition
@@ -303,10 +307,8 @@ quadrant's budget.
 ==============================  ==========  ========================================  ======================
 part                            budget      measured                                  run
 ==============================  ==========  ========================================  ======================
-partition, from its M6 pins     1.0%        0.73%                                     tdp_channel route 2
-top, bumps to partition pins    1.5%        VDD 1.23%, VSS 1.76% (open, see below)     dunleer_tdp route 6
-top, at the partitions' pins    within the  VDD 0.15%, VSS 0.33%                      dunleer_tdp route 6
-                                top's 1.5%
+partition, from its M6 pins     1.0%        0.73%                                     tdp_channel route 3
+top, bumps to partition pins    1.5%        VDD 1.13%, VSS 1.16%                      dunleer_tdp route 8
 ==============================  ==========  ========================================  ======================
 
 M6 reservation
@@ -367,7 +369,7 @@ Each view was compared with the layout that it stands for.
      - result
    * - partition abstract and GDS
      - sign-off's macros check, in which the cut M6 supply pins agree with the partition's GDS
-     - pass, run dunleer_tdp route 7
+     - pass, run dunleer_tdp route 8
    * - partition timing models
      - the hand-off's own check, 30 sampled ports for each kind of arc (setup, hold, late and
        early delay) timed by OpenSTA on the routed netlist and the corner's parasitics
@@ -384,10 +386,11 @@ Each view was compared with the layout that it stands for.
      - pass, run tdp_channel route 3
    * - top netlist
      - equivalence with the RTL, and scan shift of every chain
-     - pass, run dunleer_tdp route 7
-   * - top netlist, twelfth layout
+     - pass, run dunleer_tdp route 8
+   * - top netlist
      - flat timing of both levels' netlists and parasitics
-     - setup -64.3 ps at SS (see Known limits), hold +6.9 ps at FF, run dunleer_tdp route 7
+     - setup 0.0 ps at SS, hold +4.9 ps at FF, shift mode +319.4 ps and +4.9 ps, run
+       dunleer_tdp route 8
    * - top timing models
      - the hand-off's own checks, as for the partition, on the top's routed netlist and
        parasitics, with the reset and scan ports left out
@@ -409,26 +412,25 @@ differ. On the quadrant's models every value lies within 1.4 ps of OpenSTA's, 40
 Known limits
 ------------
 
-* The top's static drop is over its 1.5% share on VSS: 1.76% at the spine's west end, with 1,105
-  spine cells beyond 1.5%. VDD reaches 1.23% (run dunleer_tdp route 6).
-* No whole sign-off run of the top has ended on any layout. DRC, LVS, crossings and the
-  constraint audits were not run on the eighth layout (run dunleer_tdp route 6).
-* Sign-off's routing check finds 195 markers of the kit's LEF rules in the spine, in the first
-  eight of its strips (x = 0 to 435 um), where the flow's router reports none. The cause is not
-  settled (run dunleer_tdp route 6).
-* Flat hold of the eighth layout has 0.3 ps to spare, on channel 5's `phy_wr_data` input
-  ``write_data[36]``, whose budget counts from a register inside a partition (run dunleer_tdp
-  route 6).
 * Per-layer resistance and capacitance of the flow's estimates differ from extraction by up to
-  54.9% (M2 resistance) on the partition, and sign-off's extraction reads some of the top's
-  register-bus nets 11 to 15% above the flow's (runs tdp_channel route 2 and dunleer_tdp route
-  3). The top's parasitics in the hand-off are the flow's extraction.
+  55.7% (M2 resistance) on the partition and 95.5% (M5 capacitance) on the top, against the
+  specification's 5% (runs tdp_channel rc 1 and dunleer_tdp route 6). Values fitted to the
+  partition's extraction came within 3%, but that layout missed hold at FF by 0.25 ps, so both
+  levels are laid out with the kit's values. The top's parasitics in the hand-off are the flow's
+  extraction.
+* The top's static drop uses 1.16% of its 1.5% share on VSS and 1.13% on VDD, and the
+  partition's 0.73% of its 1.0%, with the die's bumps at the feed points of the Power section.
+  Bumps placed elsewhere change both figures (run dunleer_tdp route 8).
+* Setup at SS has no slack left at the top (0.0 ps, from `scan_out[15]` of channel 7 to the
+  chain's lockup latch), and hold at FF has +4.9 ps on a `phy_wr_data` input (run dunleer_tdp
+  route 8).
 * The kit has one set of extraction rules, so the partition's three parasitics files hold the
   same extraction. They differ in fewer than 100 of their 1.9 million lines, by at most 0.001 fF
   and 1.2 ohm on a segment. The corners differ in their cells, not in their wires.
 * Both abstracts obstruct all of M6 over the partitions (see M6 reservation), and the quadrant's
   abstract obstructs every layer from M1 to M9 over its whole outline.
 * The quadrant's timing models leave out the constraints' path exceptions that end at a pin, so
-  they hold arcs to `scan_out`, which the functional mode does not time. The models were checked
-  against OpenSTA at SS and TT only.
+  they hold arcs to `scan_out`, which the functional mode does not time.
+* The SRAM and TSV field views are typical only, so every figure on a path through them is an
+  estimate.
 * The constraints source the sign-off command's helper for the mean clock arrival (see Ports).

@@ -606,6 +606,24 @@ as long as a BUFx4 of the same area. The eighth layout had about 50,000 hold cel
 and 25,100 BUFx2, 19 mW); the eleventh has 20,597 (9,876 HB3xp67, 2,951 HB4xp67, 4,826 BUFx2 and
 2,944 BUFx4, run dunleer_tdp route 7).
 
+Supply grid and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The top's share of the static drop is 1.5% of 0.7 V, or 10.5 mV, from the bump points to the
+partitions' M6 pins. The quadrant draws 474.6 mW, or 678 mA on each net, through 528 bump points
+a net, about 1.3 mA a point. The spine's own cells draw 114 mW (163 mA) over 1,398 x 270 um, an
+average of 0.30 W/mm2, and most of it stands at the west end beside the common logic, the clock
+root and the PHY stages of channels 0, 1, 4 and 5.
+
+Each M9 strap is 1.92 um wide, about 0.21 ohm/um at the extraction's 0.4 ohm a square, and M8
+carries straps of each net every 10.8 um beneath it. A bump must stand over an M8 strap of its
+own net: a bump midway between two sends its current 5.4 um along M9 each way, which at the 3.9 mA
+of the west end's largest branch adds up to 4.4 mV. With both nets' bump rows on VDD's M8
+straps, VSS reached 10.8 mV (1.536%) and VDD 7.9 mV (run dunleer_tdp route 7). With each net's
+rows on its own M8 straps, VSS's rows 5.4 um south of VDD's, the largest branch carries 1.5 mA and
+the drop is 8.12 mV (1.16%) on VSS and 7.89 mV (1.13%) on VDD, both at the spine's ends, which
+leaves 2.4 mV of the share (run dunleer_tdp route 8).
+
 Sizes and margins
 -----------------
 

@@ -56,6 +56,8 @@ dunleer_tdp, clock trunk       ECO        0.0       0         +4.8       none   
 dunleer_tdp, clock trunk       slack      -64.3     -300      +6.9       none                  n/a    n/a
 dunleer_tdp, ECO on OpenRCX    ECO        0.0       0         +4.8       none                  0      16,570
 dunleer_tdp, ECO on OpenRCX    slack      0.0       0         +4.9       none                  n/a    16,570
+dunleer_tdp, wells and bumps   ECO        0.0       0         +4.8       none                  0      16,570
+dunleer_tdp, wells and bumps   sign-off   0.0       0         +4.9       none                  0      16,570
 =============================  =========  ========  ========  =========  ====================  =====  ==========
 
 The DRC column counts the router's violations, and in sign-off rows the kit's deck's
@@ -66,7 +68,8 @@ check alone (``dunleer_tdp_route_3.rst`` to ``dunleer_tdp_route_6.rst``). The si
 row of the edge straps comes from the sixth layout's whole run. The clock trunk rows are
 the twelfth layout (its ECO's figures by the layout tool's own extraction, its slack
 row from its whole run, which did not end), and the rows of the ECO on OpenRCX the
-thirteenth (``dunleer_tdp_route_7.rst``). The fitted RC rows are the partition's
+thirteenth (``dunleer_tdp_route_7.rst``), and the rows of the wells and bumps the
+fourteenth, from ``make signoff`` on a clean checkout (``dunleer_tdp_route_8.rst``). The fitted RC rows are the partition's
 attempt of ``tdp_channel_rc_1.rst``, whose sign-off run was stopped after its slack
 check failed; the kit RC row is its rebuild with the kit's values (route 3), whose
 whole run passed twice, on commits abb72cc and 79e0252.
@@ -109,3 +112,6 @@ The records:
   miss, and the thirteenth layout's ECO on sign-off's extraction.
 * ``dunleer_tdp_runtime.rst``: what each check of the top's whole run takes
   and what in the design drives it.
+* ``dunleer_tdp_route_8.rst``: the fourteenth layout's fill for the wells, the
+  bump rows on their own M8 straps, and the release run of ``make signoff``
+  (``dunleer_tdp.png``, ``dunleer_tdp_signoff.txt``).
