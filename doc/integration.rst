@@ -373,7 +373,7 @@ Each view was compared with the layout that it stands for.
    * - partition timing models
      - the hand-off's own check, 30 sampled ports for each kind of arc (setup, hold, late and
        early delay) timed by OpenSTA on the routed netlist and the corner's parasitics
-     - pass at SS, TT and FF on the layout of run tdp_channel route 2, ``checks/``
+     - pass at SS, TT and FF on the layout of run tdp_channel route 3, ``checks/``
    * - partition view sessions
      - one session per corner, reading that corner's libraries only, from constraints with no
        port driver
@@ -394,8 +394,7 @@ Each view was compared with the layout that it stands for.
    * - top timing models
      - the hand-off's own checks, as for the partition, on the top's routed netlist and
        parasitics, with the reset and scan ports left out
-     - pass at SS and TT on the eighth layout (run dunleer_tdp route 6), FF not checked,
-       ``checks/``
+     - pass at SS, TT and FF on the fourteenth layout (run dunleer_tdp route 8), ``checks/``
    * - top view sessions
      - as for the partition
      - pass, ``checks/``
@@ -403,11 +402,11 @@ Each view was compared with the layout that it stands for.
 The timing model check takes the view's value at clock and data slews of 0 and 40 ps, and at
 each output's own load. It fails when a value promises more than 1 ps beyond the routed timing,
 or asks more than 15 ps beyond it. On the partition's models 473 to 474 of 480 values per corner
-agree within 1 ps. The rest, on `slot_wr_pop[1]` setup and `reg_addr[0]` hold, ask up to 11.1 ps
+agree within 1 ps. The rest, mostly on `slot_wr_pop[1]` setup, ask up to 11.1 ps
 more than OpenSTA gives at SS (6.3 ps at TT, 5.3 ps at FF). The slowest of these paths passes an
 AO33 cell with two inputs on one net, a case where the layout's timer and OpenSTA are known to
-differ. On the quadrant's models every value lies within 1.4 ps of OpenSTA's, 405 of 480 within
-1 ps at SS and 374 of 480 at TT.
+differ. On the quadrant's models every value lies within 1.4 ps of OpenSTA's, with 393, 367 and 420 of
+480 within 1 ps at SS, TT and FF (run dunleer_tdp route 8).
 
 Known limits
 ------------

@@ -2,8 +2,9 @@ Dunleer-TDP 1.0
 ===============
 
 Release 1.0 is the first hand-off of the Dunleer-TDP quadrant to chip integration. It describes
-commit 379b50a, whose layouts are built and signed off from a clean checkout by `make signoff`
-(run dunleer_tdp route 8). This note is a draft until that run has ended.
+the design at commit 379b50a, whose layouts were built and signed off from a clean checkout by
+`make signoff` (run dunleer_tdp route 8). The tag `v1.0` marks the commit that adds this note,
+which changes only records and documents.
 
 Contents
 --------
@@ -26,9 +27,19 @@ How to place, connect, time, power and test the quadrant is in "Dunleer-TDP inte
 Sign-off
 --------
 
-The partition passes its whole sign-off run (SIGNOFF PASS). The top passed every check that
-judges the design in its first whole run on the same layout, and the release run of `make
-signoff` has not yet ended.
+`make signoff` on a clean checkout gives SIGNOFF PASS at both levels.
+
+=============  ===========  ==========  =========  ========  ========  ===================
+level          setup, SS    hold, FF    power      IR drop   checks    whole run
+=============  ===========  ==========  =========  ========  ========  ===================
+tdp_channel    +6.9 ps      +1.0 ps     45.07 mW   0.73%     28 pass   15 min
+dunleer_tdp    0.0 ps       +4.9 ps     474.6 mW   1.16%     29 pass   1 h 36 min
+=============  ===========  ==========  =========  ========  ========  ===================
+
+The project's own checks pass: scan shift of every chain at both levels, the four-state reset
+check, flat timing of both levels together (setup 0.0 ps, hold +4.9 ps) and the partition's stage
+margins. The partition's run with the release bars (`signoff run --release`) also gives SIGNOFF
+PASS. The top's run with the release bars was not made, for want of time after the release run.
 
 Open items
 ----------

@@ -108,3 +108,52 @@ the four-state reset check and flat timing passed, and the partition's RC
 correlation failed as listed. A top's whole run needs the machine to itself,
 as the thirteenth layout's first try showed, and the release run was started
 again from an empty build with nothing else beside it.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 14"`` on a clean checkout of commit
+379b50a with an empty build folder, started at 21:00 with nothing else large
+on the machine, gave SIGNOFF PASS at both levels. It ended after 2 h 12 min
+with one own check open, the partition's RC correlation, which stands in the
+pending list. The own checks ran one after another in the last 15 minutes.
+
+============================  =====================================  ===============
+step                          result                                 ended after
+============================  =====================================  ===============
+partition layout and views    built                                  2 min
+partition whole run           SIGNOFF PASS, 28 checks                17 min
+top layout                    built                                  21 min
+top whole run                 SIGNOFF PASS, 29 checks (1 h 36 min)   1 h 58 min
+RC correlation, partition     FAIL: M2 R +55.7%, M6 C +20.0%         \-
+stage margins, partition      PASS: no endpoint that passed after    \-
+                              the tree fails after routing
+scan shift, both levels       PASS, 16 and 32 chains                 \-
+four-state reset              PASS                                   \-
+flat timing                   PASS: func 0.0 and +4.9 ps, shift      2 h 12 min
+                              +319.4 and +4.9 ps
+============================  =====================================  ===============
+
+The top's run gives the figures of the first whole run: setup 0.0 ps at SS,
+hold +4.9 ps at FF, 474.6 mW, IR drop 1.16% on VSS and 1.13% on VDD, and
+LVS, DRC and routing pass. Its mutant check no longer lists survivor 27,
+which the saturation testbench now catches. Survivors 95 and 99 remain, and
+the testbench notes give the reasons. The verdict lines are in
+``dunleer_tdp_signoff.txt`` and ``tdp_channel_signoff.txt``.
+
+The partition's whole run with the release bars (``signoff run
+signoff/tdp_channel.toml --release``) also gives SIGNOFF PASS, with 29
+checks, its figures compared with ``signoff.csv``. The top's run with the
+release bars was not made, because a second whole run of the top did not fit
+in the time left after the release run.
+
+Hand-off
+--------
+
+``make handoff`` on the release run's build, at commit 002adba (which only
+corrects the run names in the manifest), wrote 46 files with none absent, and
+both levels' view checks pass. Each timing view was written in a session of
+its own, from constraints with no port driver. Against OpenSTA on the routed
+netlists and parasitics, 473 to 474 of 480 sampled values of the partition's
+models agree within 1 ps at each corner, and 393, 367 and 420 of 480 of the
+quadrant's at SS, TT and FF, every one of them within 1.4 ps.

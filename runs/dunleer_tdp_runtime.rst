@@ -153,3 +153,32 @@ added swap. The whole run of the top therefore ends well within the five
 hours that a session allows it, on a machine of this kind with about
 55 GB of memory and swap; with the fill that the next step adds for the
 wells, its time is to be measured again.
+
+The fourteenth layout's runs
+----------------------------
+
+The fourteenth layout keeps 89,478 more fill cells than the thirteenth, for
+the wells (``dunleer_tdp_route_8.rst``). Its first whole run took 2 h 8 min
+beside the partition's sign-off runs and the project's checks, with the
+routing check last. Its release run, with the machine to itself, took
+1 h 36 min, and ``make signoff`` from an empty build folder took 2 h 12 min:
+
+=====================  ==============
+check                  ended after
+=====================  ==============
+bench, equiv, gatesim  2 to 5 min
+power, slack, corners  8 to 10 min
+mutants                15 min
+grid, macros           20 min
+ir                     41 min
+constraint audits      66 min
+lvs                    79 min
+drc                    82 min
+routing                96 min
+=====================  ==============
+
+A first ``make signoff`` ran its top's whole run beside flat timing, the
+checks' own tests and the partition's release run, and the kernel ended
+sign-off's process (17 GB resident) 6 minutes in, while its timing sessions
+ran side by side. `make signoff` therefore needs the machine to itself: 15
+cores, and about 55 GB of memory and swap for the top's whole run.
