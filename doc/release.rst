@@ -3,8 +3,9 @@ Dunleer-TDP 1.0
 
 Release 1.0 is the first hand-off of the Dunleer-TDP quadrant to chip integration. It describes
 the design at commit 379b50a, whose layouts were built and signed off from a clean checkout by
-`make signoff` (run dunleer_tdp route 8). The tag `v1.0` marks the commit that adds this note,
-which changes only records and documents.
+`make signoff` (run dunleer_tdp route 8). The tag `v1.0` marks the commit that completes this
+note. The commits between the two change only records, documents and the run names in the
+hand-off's manifest.
 
 Contents
 --------
