@@ -220,8 +220,10 @@ Resets
 `rst_core_n` and `rst_ring_n` are active low and asynchronous to both clocks. Each passes a
 two-flop synchronizer in its own clock domain, and every flop takes a synchronous reset, so both
 clocks must run while their reset is low. Hold `rst_core_n` low for at least 16 `ck_core` cycles
-and `rst_ring_n` for at least 4 `ck_ring` cycles. `cmd_ready` and `phy_wr_ready` are low within
-6 `ck_core` cycles after `rst_core_n` falls. `scan_mode` high holds every internal reset inactive.
+and `rst_ring_n` for at least 4 `ck_ring` cycles. The time that the ready outputs take to fall, and
+the cycles after the release in which you must send no command, are given in "Dunleer-TDP
+interface", section "Commands during reset and lane test". `scan_mode` high holds every internal
+reset inactive.
 
 Either domain can be reset alone, as the table shows (Dunleer-TDP plan, section "Resets").
 
@@ -233,8 +235,9 @@ Either domain can be reset alone, as the table shows (Dunleer-TDP plan, section 
      - `rst_core_n` alone
      - `rst_ring_n` alone
    * - core logic
-     - Every core flop resets. Registers read 0 except ID, every SID has align 0, every staging
-       entry is free, and the log and counters are empty.
+     - Every core flop resets. Registers read 0 except ID, and CONTROL during the lane test that
+       follows. Every SID has align 0, every staging entry is free, and the log and counters are
+       empty.
      - Runs on. The access in flight completes on the core side.
    * - PHY and commands
      - `cmd_ready`, `phy_wr_ready` and `phy_rd_valid` are low and no slot is sent. The PHY must

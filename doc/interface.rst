@@ -53,7 +53,8 @@ low is ignored and counted in the IGNORED register (while the core is out of res
 
 Each taken command books the TSV slot of its PC and direction in cycle
 s = t + 8 + align(SID), where align is the 2-bit field of the ALIGN register for that SID
-(0, 1 or 2). A change of ALIGN applies to commands taken after the register write.
+(0, 1 or 2). A command taken while an ALIGN write is in flight (from its take by the ring node to
+its answer) uses the old or the new value; a command taken after the answer uses the new value.
 
 Reads
 ~~~~~
@@ -102,11 +103,14 @@ Commands during reset and lane test
 
 `rst_core_n` must be held low for at least 16 `ck_core` cycles and `rst_ring_n` for at least 4
 `ck_ring` cycles. `cmd_ready` and `phy_wr_ready` are low within 6 `ck_core` cycles of `rst_core_n`
-falling. Every register reads 0 after reset except ID. `cmd_ready` is low during a core reset and
-while the lane test runs. A write command sent while the
-lane test runs is ignored, but it still takes its command number and its entry is retired, so that
-its beat, if the PHY sends one, is discarded. Beats that belong to commands sent before or during a
-core reset must not be sent after it: the PHY drops them. The core reset clears every entry.
+falling. Send no command in the first 4 `ck_core` cycles after `rst_core_n` rises. The release
+takes up to 4 cycles to reach every flop, and a command in those cycles may or may not be counted
+in IGNORED and numbered. Every register reads 0 after reset except ID, and CONTROL during the lane
+test that follows. `cmd_ready` is low during a core reset and while the lane test runs. A write
+command sent while the lane test runs is ignored, but it still takes its command number and its
+entry is retired, and the PHY sends its beat as for any write command, which is then discarded.
+Beats that belong to commands sent before or during a core reset must not be sent after it: the
+PHY drops them. The core reset clears every entry.
 
 Register ring
 -------------
@@ -126,7 +130,8 @@ Every frame that is not taken leaves on `ring_out_*` one `ck_ring` cycle after i
 A request whose node equals `ring_node_id` is taken when the node is idle; its slot leaves empty
 (`ring_out_valid` low). A request that meets a busy node goes on unchanged, and the master retries.
 The answer, with the request's address, leaves in the first free slot (a cycle whose incoming frame
-is not valid or is taken) once the access is done. Reads have no side effects.
+is not valid or is taken) once the access is done. Reads have no side effects. The time from the
+take to the answer is not bounded; a master waits for the answer.
 
 While the core is in reset, the node answers every request with kind 3 and does no access; an
 access already in flight when the core reset starts is answered with kind 3 too. During a ring reset,
@@ -148,7 +153,9 @@ Top registers:
 addr     name          acc   contents
 =======  ============  ====  ===========================================================
 0x00     ID            RO    0x54445001
-0x01     CONTROL       RW    bit 0: write 1 to start a lane test; reads 1 while it runs
+0x01     CONTROL       RW    bit 0: write 1 to start a lane test; reads 1 while any lane test
+                             runs, the one after a core reset included; a write of 1 while a
+                             test runs has no effect
 0x02     ALIGN         RW    align of SID k in bits [2k+1:2k], 0 after reset; a field written as 3 keeps its value
 0x03     IGNORED       RO    commands ignored while `cmd_ready` was low, each one counted, 16 bits, saturating
 0x04     LOG_STATUS    RO    [7:0] entries held, [15:8] sequence number of the head (0 when empty), [16] full
@@ -174,23 +181,39 @@ offset     name          acc   contents
 A repair select of 0 leaves the spare unused. A value v of 1 to 33 names lane v - 1 of the group
 (1 to 32 a code lane, 33 the parity lane). Values 34 to 63 act as 0.
 
+Bits that a table does not name read 0 (bits [7:6] of each select byte, CONTROL [31:1], ALIGN
+[31:8], UNREP [31:9]). A select field reads back the value written, 34 to 63 included. LOG_POP
+reads 0 and compares bits [7:0] only. A write to a read-only register is ignored. While the core is
+out of reset every access is answered with kind 2, to a used address or not.
+
 Error log
 ~~~~~~~~~
 
 An entry is {channel[2:0], PC, SID[1:0], kind[1:0], address[23:0]} from bit 31 down. Kinds: 0 CE,
 1 UE, 2 parity, 3 collision. A read with several errors gives one event of the first of UE, parity,
 CE that applies; the counters count each. A collision event carries the dropped command's SID, and
-for a read its address, for a write its entry number in bits [6:0].
+for a read its address, for a write its entry number in bits [6:0], and 0 in bits [23:7].
 
-Each PC has one pending entry. A new event of a PC whose pending entry is full is dropped and
-counted, except that a UE replaces a pending CE or parity entry, and the replaced entry is counted
-as dropped. A pending entry that moves into the log in a cycle frees its place for an event of the
-same cycle. A LOG_POP and a new entry in the same cycle both take effect. Pending entries move into the log
-one a cycle, round-robin over the 16 PCs, so one event per PC in every 16 cycles is never lost
-while the log has room. An entry that finds the log full is dropped and counted. The log holds
-LOG_ENTRIES entries (16). Each entry is given the next 8-bit sequence number. A write to LOG_POP
-removes the head only when its value equals the head's sequence number, so a repeated write removes
-nothing.
+Each PC has one pending entry. An event is held there from a fixed cycle after its command, taken
+in cycle t (for a collision, the dropped command):
+
+===========================  ====================================
+event                        held in the pending entry from cycle
+===========================  ====================================
+read error (CE, UE, parity)  t + 16
+read collision               t + 16
+write collision              t + 3
+===========================  ====================================
+
+A new event of a PC whose pending entry is full is dropped and counted, except that a UE replaces a
+pending CE or parity entry, and the replaced entry is counted as dropped. A pending entry that
+moves into the log in a cycle frees its place for an event of the same cycle. A LOG_POP and a new
+entry in the same cycle both take effect. Pending entries move into the log one a cycle,
+round-robin over the 16 PCs, so one event per PC in every 17 cycles, counted in the cycles of the
+table, is never lost while the log has room. An entry that finds the log full is dropped and
+counted. The log holds LOG_ENTRIES entries (16). Each entry is given the next 8-bit sequence
+number. The first entry after a core reset has sequence number 0. A write to LOG_POP removes the
+head only when its value equals the head's sequence number, so a repeated write removes nothing.
 
 Lane test
 ---------
@@ -203,13 +226,13 @@ all 306 write lanes of each PC, and the far die returns the same pattern on all 
 far die generates it from its own copy of the sequence, so a write-lane fault does not reach the read
 lanes). A read lane that differs sets its sticky fail bit. A pattern is held on the write lanes for
 8 cycles and captured in the last 4 of them. Lane-test captures raise no `phy_rd_valid` or `err_*`.
-The test takes a few thousand cycles; wait for `cmd_ready`.
 
 The test then builds the read repair selects of every group from its 34 fail bits: no failing lane,
 select 0; one failing lane (code or parity) and a good spare, select names it; more than one, or one
 and a failing spare, the first failing lane (lowest index, parity last) is named if the spare is good,
-and the group's UNREP bit is set. A failing spare alone leaves select 0. Write selects are not
-changed by the test; firmware writes them from the far die's report. Then `cmd_ready` rises.
+and the select is 0 if it is not; the group's UNREP bit is set. A failing spare alone leaves
+select 0. Write selects are not changed by the test; firmware writes them from the far die's
+report. Then `cmd_ready` rises. The test takes at most 2,000 `ck_core` cycles.
 
 Lanes
 -----

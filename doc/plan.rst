@@ -273,8 +273,8 @@ COLL counter.
 
 `cmd_ready` is a register at the west edge. It is low while the core is in reset and while the lane
 test runs. A command that you send while it is low is ignored and adds one to IGNORED. A write
-command ignored during the lane test still takes its number, and its pop is sent with kind 2, so a
-beat that the PHY sends for it is discarded and later writes stay paired.
+command ignored during the lane test still takes its number, and its pop is sent with kind 2, so the
+beat that the PHY sends for it, as for any write command, is discarded and later writes stay paired.
 
 Error-correcting code
 ---------------------
@@ -390,8 +390,7 @@ To build the read selects, the sequencer reads FAIL_G0 to FAIL_G8 and FAIL_PS of
 register bus, applies the rule of the interface document's "Lane test" section to each group, and
 writes RSEL0 to RSEL2 and UNREP. The register bus gives the sequencer priority over the ring. Write
 selects are left as they are (0 after a core reset), and firmware writes them from the far die's
-report. Then `cmd_ready` rises. The test takes well under 2,000 `ck_core` cycles (estimated), most
-of them register accesses, so wait for `cmd_ready` rather than a fixed count.
+report. Then `cmd_ready` rises. Most of the test's cycles are register accesses.
 
 Error log
 ---------
@@ -403,7 +402,7 @@ parity, CE. The event goes to the PC's single pending entry, and a UE replaces a
 parity entry, so a flood of CEs from one bad group never hides a UE of the same PC.
 
 Pending entries move into the log one a cycle, round-robin over the 16 PCs. The log is
-`LOG_ENTRIES` entries of 32 bits (32 planned, 16 to 48 accepted) with an 8-bit sequence number for
+`LOG_ENTRIES` entries of 32 bits (16, where 16 to 48 are accepted) with an 8-bit sequence number for
 each. A burst of one event from each of the 16 PCs in one cycle is taken without a drop when the
 log has 16 free entries. A second event of a PC within the 16 cycles after its first can find the
 pending entry still full, and is then dropped and counted unless it is a UE that replaces a CE or
@@ -432,9 +431,9 @@ Resets
 `rst_core_n` and `rst_ring_n` are asynchronous to both clocks. Each passes a two-flop synchronizer
 in its own clock domain. All flops take a synchronous reset, because ASAP7's scan flops have no
 asynchronous one. Both clocks must therefore run while their reset is low. The synchronized core
-reset is registered out to the partitions' `rst_n`. It reaches every core flop, and both ready
-outputs, within 4 `ck_core` cycles after `rst_core_n` changes. Hold `rst_core_n` low for at least
-16 `ck_core` cycles and `rst_ring_n` for at least 4 `ck_ring` cycles (planned).
+reset passes one more register before it reaches the flops, one for the top's own logic and one for
+each partition's `rst_n`. Hold `rst_core_n` low for at least 16 `ck_core` cycles and `rst_ring_n`
+for at least 4 `ck_ring` cycles (planned).
 
 The two domains can be reset alone, and no port accepts a transfer while the logic behind it is in
 reset.
@@ -447,9 +446,9 @@ reset.
      - core reset alone
      - ring reset alone
    * - core logic
-     - Every core flop resets. Registers read 0 except ID, so every SID has align 0 and every
-       select is 0. All staging entries are free, T holds the poison code word of data 0, and the
-       log and counters are empty.
+     - Every core flop resets. Registers read 0 except ID, and CONTROL during the lane test that
+       follows. Every SID has align 0 and every select is 0. All staging entries are free, T holds
+       the poison code word of data 0, and the log and counters are empty.
      - Runs on. The access in flight completes on the core side.
    * - PHY and commands
      - `cmd_ready`, `phy_wr_ready` and `phy_rd_valid` are low and no slot is sent. The PHY must
