@@ -76,7 +76,9 @@
       "+test=errlog +seed=7",
       "+test=backpressure +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=ring_log +seed=11",
+      "+test=ring_core_reset +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -133,8 +133,18 @@ The answer, with the request's address, leaves in the first free slot (a cycle w
 is not valid or is taken) once the access is done. Reads have no side effects. The time from the
 take to the answer is not bounded; a master waits for the answer.
 
-While the core is in reset, the node answers every request with kind 3 and does no access; an
-access already in flight when the core reset starts is answered with kind 3 too. During a ring reset,
+The node takes its next request once the core side has closed the handshake of the last access,
+from the third `ck_ring` cycle after the cycle in which that access ended. A request that arrives
+while the answer still waits is then taken, and its slot carries the answer instead of leaving
+empty. If the answer has already left in an empty slot, the node takes requests again from the same
+third cycle on, so a master that fills every slot is still served in turn.
+
+While the core is in reset, the node answers every request with kind 3 and does no access. An
+access that the core has performed is answered with kind 2, also when its answer leaves after a core
+reset starts (the reset then clears what it wrote). Every other access taken before or during a
+core reset, and in the first 2 `ck_ring` cycles after `rst_core_n` rises, is answered with kind 3
+and has no effect. `ck_core` must run during the core reset, because the core side refuses such an
+access in its own clock. During a ring reset,
 and for a few `ck_ring` cycles after it while the reset passes its synchronizer, the node takes
 no request and every frame goes on unchanged, so the master retries. A ring reset alone abandons the frame in progress: the core
 side completes the access in flight and its answer is dropped. The node takes no new request until

@@ -421,7 +421,13 @@ The crossing is a request and acknowledge handshake through two-flop synchronize
 The core side copies the address and data into its own flops when the synchronized request
 arrives, so nothing that the ring side does afterwards can change the access. The core side holds
 a busy level from that copy until the handshake is back to idle, and the ring side reads it
-through its own synchronizer. The core side performs the access on the pipelined register bus
+through its own synchronizer. The core side answers every request, either with the acknowledge of
+an access that it performed or with a refusal, so the ring side takes the answer's kind from what
+the core did. The request's synchronizer has no reset, and the acknowledge is held through a core
+reset until the request falls, so a request met during or after a reset is refused and a performed
+access keeps kind 2. After a core reset the core side reports ready only once the request is low
+and the ring side has sent back that it has seen the core not ready, so the ring side never passes
+a request on an old ready level. The core side performs the access on the pipelined register bus
 `tdp_reg_bus`, which runs along the spine with one select for each partition. A partition returns
 `reg_rdata` in the cycle after `reg_sel`.
 
@@ -456,7 +462,7 @@ reset.
      - unaffected
    * - ring
      - The node answers every request with kind 3 and does no access. An access in flight when
-       the reset starts is answered with kind 3.
+       the reset starts is answered with kind 2 if the core performed it and with kind 3 if not.
      - The node's flops reset, it takes no request and every frame goes on unchanged. The frame
        in progress is abandoned and the answer of the access in flight is dropped.
    * - after the reset
@@ -466,7 +472,7 @@ reset.
        come earlier go on unchanged and are retried. The first request after that is served
        normally.
 
-The ring side learns of a core reset from a synchronized copy of it in the `ck_ring` domain. After
+The ring side learns of a core reset from the core side's synchronized ready level. After
 a ring reset it waits three `ck_ring` cycles for its synchronizers to refill before it trusts the
 busy level.
 

@@ -50,6 +50,8 @@ module dunleer_tdp #(
   logic [11:0]  cross_addr;
   logic [31:0]  cross_wdata;
   logic         core_ack;
+  logic         core_refuse;
+  logic         cross_down_seen;
   logic         core_busy;
   logic         core_ready;
   logic [31:0]  core_rdata;
@@ -160,7 +162,9 @@ module dunleer_tdp #(
     .cross_we      (cross_we),
     .cross_addr    (cross_addr),
     .cross_wdata   (cross_wdata),
+    .cross_down_seen(cross_down_seen),
     .core_ack      (core_ack),
+    .core_refuse   (core_refuse),
     .core_busy     (core_busy),
     .core_ready    (core_ready),
     .core_rdata    (core_rdata)
@@ -174,7 +178,9 @@ module dunleer_tdp #(
     .cross_we   (cross_we),
     .cross_addr (cross_addr),
     .cross_wdata(cross_wdata),
+    .cross_down_seen(cross_down_seen),
     .core_ack   (core_ack),
+    .core_refuse(core_refuse),
     .core_busy  (core_busy),
     .core_ready (core_ready),
     .core_rdata (core_rdata),

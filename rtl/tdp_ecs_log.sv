@@ -208,7 +208,7 @@ module tdp_ecs_log #(
     end
   end
 
-  assign log_status = {log_full, head_sequence, 8'(held)};
+  assign log_status = {log_full, (held == '0) ? 8'd0 : head_sequence, 8'(held)};
 
   // Count errors and collisions per pseudo-channel
   for (genvar pc = 0; pc < 16; pc++) begin : g_counter

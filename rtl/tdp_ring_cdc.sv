@@ -9,7 +9,9 @@ module tdp_ring_cdc (
   input  logic        cross_we,
   input  logic [11:0] cross_addr,
   input  logic [31:0] cross_wdata,
+  input  logic        cross_down_seen,
   output logic        core_ack,
+  output logic        core_refuse,
   output logic        core_busy,
   output logic        core_ready,
   output logic [31:0] core_rdata,
@@ -32,10 +34,14 @@ module tdp_ring_cdc (
 
   state_t state;
   logic   req_sync;
+  logic   down_seen_sync;
 
   // Synchronize the request
+  // The request's synchronizer has no reset, so that a request held across a
+  // core reset is seen, and refused, in the first cycle after it.
   tdp_sync #(
-    .WIDTH(1)
+    .WIDTH(1),
+    .RESET(1'b0)
   ) u_sync (
     .clk  (ck_core),
     .rst_n(rst_n),
@@ -43,20 +49,35 @@ module tdp_ring_cdc (
     .q    (req_sync)
   );
 
+  tdp_sync #(
+    .WIDTH(1)
+  ) u_down_sync (
+    .clk  (ck_core),
+    .rst_n(rst_n),
+    .d    (cross_down_seen),
+    .q    (down_seen_sync)
+  );
+
   // Run the four-phase handshake
-  // After a core reset the side waits for the request to be low before it reports
-  // ready, so that a request cut by the reset is abandoned and never executed late.
+  // After a core reset the side reports ready only once the request is low and
+  // the ring side has seen it not ready. The acknowledge of a performed access
+  // survives the reset until the request falls, so its answer stays kind 2.
   always_ff @(posedge ck_core) begin
     if (!rst_n) begin
       state      <= WAIT_LOW;
       core_ready <= 1'b0;
       core_busy  <= 1'b0;
-      core_ack   <= 1'b0;
       bus_req    <= 1'b0;
+      if (!req_sync) begin
+        core_ack <= 1'b0;
+      end
     end else begin
       case (state)
         WAIT_LOW: begin
           if (!req_sync) begin
+            core_ack <= 1'b0;
+          end
+          if (!req_sync && down_seen_sync) begin
             core_ready <= 1'b1;
             state      <= IDLE;
           end
@@ -87,6 +108,11 @@ module tdp_ring_cdc (
         end
       endcase
     end
+  end
+
+  // Refuse a request met in reset or before the side is ready again
+  always_ff @(posedge ck_core) begin
+    core_refuse <= req_sync && !core_ack && (!rst_n || (state == WAIT_LOW));
   end
 
   // Copy the held request into the core domain

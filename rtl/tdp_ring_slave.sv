@@ -16,7 +16,9 @@ module tdp_ring_slave (
   output logic        cross_we,
   output logic [11:0] cross_addr,
   output logic [31:0] cross_wdata,
+  output logic        cross_down_seen,
   input  logic        core_ack,
+  input  logic        core_refuse,
   input  logic        core_busy,
   input  logic        core_ready,
   input  logic [31:0] core_rdata
@@ -37,6 +39,7 @@ module tdp_ring_slave (
   state_t      state;
   logic [1:0]  settle_count;
   logic        ack_sync;
+  logic        refuse_sync;
   logic        busy_sync;
   logic        ready_sync;
   logic        answer_error;
@@ -45,29 +48,43 @@ module tdp_ring_slave (
   logic [3:0]  in_node;
   logic [1:0]  in_kind;
   logic        is_request;
-  logic        node_idle;
+  logic        node_free;
   logic        take;
   logic        send_answer;
   logic [49:0] answer_frame;
 
   // Synchronize the core side's status
   tdp_sync #(
-    .WIDTH(3)
+    .WIDTH(4)
   ) u_sync (
     .clk  (ck_ring),
     .rst_n(rst_n),
-    .d    ({core_ack, core_busy, core_ready}),
-    .q    ({ack_sync, busy_sync, ready_sync})
+    .d    ({core_ack, core_refuse, core_busy, core_ready}),
+    .q    ({ack_sync, refuse_sync, busy_sync, ready_sync})
   );
+
+  // Tell the core side that the node has seen it not ready
+  // After a core reset the core side stays not ready until this comes back, so
+  // a ready level that the node still holds from before the reset never lets a
+  // request through to a core that has already started again.
+  always_ff @(posedge ck_ring) begin
+    if (!rst_n) begin
+      cross_down_seen <= 1'b1;
+    end else begin
+      cross_down_seen <= !ready_sync;
+    end
+  end
 
   // Decode the incoming frame
   assign in_node     = ring_in_frame[49:46];
   assign in_kind     = ring_in_frame[45:44];
   assign is_request  = ring_in_valid && (in_node == ring_node_id) &&
                        ((in_kind == KIND_READ) || (in_kind == KIND_WRITE));
-  assign node_idle   = (state == IDLE) && !ack_sync && !busy_sync;
-  assign take        = is_request && node_idle;
-  assign send_answer = (state == ANSWER) && !ring_in_valid;
+  assign node_free   = !ack_sync && !refuse_sync && !busy_sync;
+
+  // A request that arrives while the answer waits is taken, and its slot carries the answer
+  assign take        = is_request && node_free && ((state == IDLE) || (state == ANSWER));
+  assign send_answer = (state == ANSWER) && (!ring_in_valid || take);
 
   assign answer_frame = {ring_node_id, answer_error ? KIND_ERROR : KIND_OK, cross_addr, answer_data};
 
@@ -103,7 +120,7 @@ module tdp_ring_slave (
             state <= IDLE;
           end
         end
-        IDLE: begin
+        IDLE, ANSWER: begin
           if (take) begin
             if (ready_sync) begin
               cross_req <= 1'b1;
@@ -112,22 +129,22 @@ module tdp_ring_slave (
               answer_error <= 1'b1;
               state        <= ANSWER;
             end
+          end else if (send_answer) begin
+            state <= IDLE;
           end
         end
+
+        // The core side answers every request, refused ones included, so the
+        // kind comes from what the core did and never from the ready level.
         ACCESS: begin
           if (ack_sync) begin
             cross_req    <= 1'b0;
             answer_error <= 1'b0;
             state        <= ANSWER;
-          end else if (!ready_sync) begin
+          end else if (refuse_sync) begin
             cross_req    <= 1'b0;
             answer_error <= 1'b1;
             state        <= ANSWER;
-          end
-        end
-        ANSWER: begin
-          if (send_answer) begin
-            state <= IDLE;
           end
         end
         default: begin

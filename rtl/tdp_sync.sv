@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module tdp_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,9 @@ module tdp_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
+  // A synchronizer without reset keeps following its input through a reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (RESET && !rst_n) begin
       stage1 <= '0;
       stage2 <= '0;
     end else begin

@@ -106,7 +106,7 @@ sources.VSS = [["M9", 3.080, 17.280], ["M9", 3.080, 60.480], ["M9", 3.080, 103.6
 # register ring crossing: a request/acknowledge handshake between ck_ring and ck_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_cdc.core_ack", "u_ring_cdc.core_busy", "u_ring_cdc.core_ready", "u_ring_slave.cross_req"]
+from = ["u_ring_cdc.core_ack", "u_ring_cdc.core_refuse", "u_ring_cdc.core_busy", "u_ring_cdc.core_ready", "u_ring_slave.cross_req", "u_ring_slave.cross_down_seen"]
 reason = "each handshake level enters a two-flop synchronizer of the other clock"
 
 [[crossing]]

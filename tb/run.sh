@@ -16,6 +16,8 @@ runs=(
   "+test=backpressure +seed=8"
   "+test=random +seed=9"
   "+test=random +seed=10"
+  "+test=ring_log +seed=11"
+  "+test=ring_core_reset +seed=12"
 )
 
 # Build, unless BENCH_BUILD=0 asks to reuse the last build

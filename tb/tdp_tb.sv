@@ -905,6 +905,31 @@ module tdp_tb;
   bit ring_just_taken = 1'b0;
   int ring_probe_percent = 0;
   int ring_refused = 0;
+  int ring_access_retries = 0;
+  realtime ring_take_time = 0;
+  int ring_take_cycle = 0;
+  int ring_answer_cycle = 0;
+
+  // A request refused this many times in a row is given up
+  localparam int RING_RETRY_LIMIT = 200;
+
+  // Master with several requests in flight, used by the ring_full run
+  localparam int MULTI_REQUESTS = 8;
+  bit ring_multi = 1'b0;
+  bit multi_sending = 1'b0;
+  logic [49:0] multi_frame;
+  int multi_state [MULTI_REQUESTS];
+  int multi_take_cycle [MULTI_REQUESTS];
+  int multi_next = 0;
+  int multi_answered = 0;
+  int multi_retries = 0;
+  int multi_taken [$];
+  int sent_index [2] = '{-1, -1};
+
+  localparam int MULTI_WAITING = 0;
+  localparam int MULTI_SENT = 1;
+  localparam int MULTI_TAKEN = 2;
+  localparam int MULTI_ANSWERED = 3;
 
   always @(posedge ck_ring) begin
     ring_cycle++;
@@ -930,7 +955,17 @@ module tdp_tb;
     sent_frame[0] = sent_frame[1];
     sent_kind[1] = 0;
     sent_frame[1] = {random32(), random32()};
-    if (rst_ring_n === 1'b1) begin
+    sent_index[0] = sent_index[1];
+    sent_index[1] = -1;
+    if (rst_ring_n === 1'b1 && ring_multi) begin
+      int index = next_multi_request();
+      if (index >= 0) begin
+        sent_kind[1] = 4;
+        sent_frame[1] = multi_frame;
+        sent_index[1] = index;
+        multi_state[index] = MULTI_SENT;
+      end
+    end else if (rst_ring_n === 1'b1) begin
       // Probe a busy node with a second request right behind a taken one; it must come back unchanged
       if (ring_just_taken && random_below(100) < ring_probe_percent) begin
         sent_kind[1] = 3;
@@ -970,6 +1005,10 @@ module tdp_tb;
       ring_judged = 1'b1;
       return;
     end
+    if (ring_multi) begin
+      sample_multi();
+      return;
+    end
     case (sent_kind[0])
       3: begin
         if (ring_out_valid !== 1'b1 || ring_out_frame !== sent_frame[0])
@@ -985,10 +1024,18 @@ module tdp_tb;
         if (ring_out_valid === 1'b1 && ring_out_frame === sent_frame[0]) begin
           ring_pending = 1'b1;
           ring_retries++;
+          if (++ring_access_retries > RING_RETRY_LIMIT) begin
+            fail($sformatf("ring request %013h refused %0d times", sent_frame[0], RING_RETRY_LIMIT));
+            ring_pending = 1'b0;
+            ring_abandoned = 1'b1;
+            ring_done = 1'b1;
+          end
         end else if (ring_out_valid === 1'b0) begin
           ring_taken = 1'b1;
           ring_just_taken = 1'b1;
           ring_wait = 0;
+          ring_take_time = $realtime - ring_period_ns / 2.0;
+          ring_take_cycle = ring_cycle;
         end else
           fail($sformatf("slot of a taken request is not empty: valid %b frame %013h", ring_out_valid, ring_out_frame));
       end
@@ -1006,6 +1053,7 @@ module tdp_tb;
             ring_answer_data = frame[31:0];
             ring_taken = 1'b0;
             ring_answers++;
+            ring_answer_cycle = ring_cycle;
             ring_done = 1'b1;
           end
         end else if (ring_out_valid !== 1'b0)
@@ -1022,6 +1070,73 @@ module tdp_tb;
     end
   endtask
 
+  // Pick the next unanswered request that is not on the ring, round robin
+  function automatic int next_multi_request();
+    if (!multi_sending)
+      return -1;
+    for (int step = 0; step < MULTI_REQUESTS; step++) begin
+      int index = (multi_next + step) % MULTI_REQUESTS;
+      if (multi_state[index] == MULTI_WAITING) begin
+        multi_next = (index + 1) % MULTI_REQUESTS;
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Judge one slot of the multi-request master. Every request goes to the same register, so an
+  // answer belongs to the oldest request taken and not yet answered.
+  function automatic void sample_multi();
+    logic [49:0] frame = ring_out_frame;
+    bit request = sent_kind[0] == 4;
+    int index = sent_index[0];
+    bit answer = ring_out_valid === 1'b1 && frame[49:46] === node_id
+                 && (frame[45:44] === 2'd2 || frame[45:44] === 2'd3);
+    if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      fail($sformatf("ring_out_valid is %b", ring_out_valid));
+      return;
+    end
+
+    // Send an unchanged request again
+    if (request && ring_out_valid === 1'b1 && frame === sent_frame[0]) begin
+      multi_state[index] = MULTI_WAITING;
+      multi_retries++;
+      return;
+    end
+    if (!request && ring_out_valid === 1'b0)
+      return;
+
+    // Match an answer in an empty slot or in the slot of a taken request
+    if (ring_out_valid === 1'b1) begin
+      if (!answer)
+        fail($sformatf("%s carries %013h, not an answer of node %0d",
+                       request ? $sformatf("slot of ring read %0d", index) : "empty slot", frame, node_id));
+      else if (multi_taken.size() == 0)
+        fail($sformatf("ring answer %013h with no request taken", frame));
+      else begin
+        int answered = multi_taken.pop_front();
+        if (frame[45:44] !== 2'd2 || frame[43:32] !== multi_frame[43:32] || frame[31:0] !== 32'h54445001)
+          fail($sformatf("ring answer %013h to read %0d of ID, kind 2 with %03h and 54445001 expected", frame, answered,
+                         multi_frame[43:32]));
+        multi_state[answered] = MULTI_ANSWERED;
+        multi_answered++;
+        ring_answers++;
+        $display("%0t: ring read %0d answered %0d ring cycles after its take, in %s", $realtime, answered,
+                 ring_cycle - multi_take_cycle[answered],
+                 request ? $sformatf("the slot of read %0d", index) : "an empty slot");
+      end
+    end
+
+    // Record a taken request
+    if (request) begin
+      if (multi_taken.size() != 0)
+        fail($sformatf("ring read %0d taken while read %0d is still unanswered", index, multi_taken[0]));
+      multi_state[index] = MULTI_TAKEN;
+      multi_take_cycle[index] = ring_cycle;
+      multi_taken.push_back(index);
+    end
+  endfunction
+
   task automatic ring_access(bit write, logic [11:0] address, logic [31:0] data,
                              output logic [1:0] kind, output logic [31:0] value, output bit abandoned);
     while (ring_busy)
@@ -1031,6 +1146,7 @@ module tdp_tb;
     ring_done = 1'b0;
     ring_abandoned = 1'b0;
     ring_taken = 1'b0;
+    ring_access_retries = 0;
     ring_pending = 1'b1;
     wait (ring_done);
     kind = ring_answer_kind;
@@ -2069,6 +2185,217 @@ module tdp_tb;
     check_counters(seed % 2 == 1 ? 16'hF0F0 : 16'h0F0F);
   endtask
 
+  task automatic run_ring_full();
+    int bound = 200;
+    int limit = 1600;
+    int start;
+    start_up();
+
+    // Keep eight reads of ID outstanding, one sent in every ring cycle while any is off the ring
+    $display("%0t: %0d reads of ID outstanding on the ring", $realtime, MULTI_REQUESTS);
+    wait_ring_cycles(3);
+    multi_frame = {node_id, 2'd0, top_address(REG_ID), 32'd0};
+    for (int i = 0; i < MULTI_REQUESTS; i++)
+      multi_state[i] = MULTI_WAITING;
+    multi_taken.delete();
+    multi_answered = 0;
+    start = ring_cycle;
+    multi_sending = 1'b1;
+    ring_multi = 1'b1;
+    while (multi_answered < MULTI_REQUESTS && ring_cycle - start < limit) begin
+      wait_ring_cycles(1);
+      if (ring_cycle - start == bound)
+        $display("%0t: %0d of %0d reads answered after %0d ring cycles", $realtime, multi_answered, MULTI_REQUESTS, bound);
+    end
+    $display("%0t: %0d of %0d reads answered in %0d ring cycles, %0d sent again", $realtime, multi_answered,
+             MULTI_REQUESTS, ring_cycle - start, multi_retries);
+    if (multi_answered < MULTI_REQUESTS || ring_cycle - start > bound)
+      fail($sformatf("%0d of %0d reads answered in %0d ring cycles, all %0d expected within %0d", multi_answered,
+                     MULTI_REQUESTS, ring_cycle - start, MULTI_REQUESTS, bound));
+
+    // Stop sending and let a late answer out through the empty slots
+    multi_sending = 1'b0;
+    wait_ring_cycles(40);
+    if (multi_taken.size() != 0)
+      fail($sformatf("ring read %0d still unanswered after the requests stopped", multi_taken[0]));
+    ring_multi = 1'b0;
+    wait_ring_cycles(2);
+
+    // Check single accesses and traffic again
+    if (errors == 0) begin
+      reg_check(top_address(REG_ID), 32'h54445001, "ID after the full ring");
+      set_align(1, 0, 2, 1);
+    end
+    gen_on = 1'b1;
+    wait_cycles(150);
+    quiet(40);
+  endtask
+
+  // Ring writes of WSEL0 around short core resets. The reset falls from 35 ns before to 10 ns
+  // after the planned take, and is held for 16 to 23 core cycles.
+  task automatic run_ring_core_reset();
+    int refuse_edges = 2;
+    int answer_bound = 40;
+    int trials;
+    int edge_min [4] = '{0, 0, 999, 999};
+    int edge_max [4] = '{0, 0, -999, -999};
+    int answers_of_kind [4] = '{0, 0, 0, 0};
+    void'($value$plusargs("ring_refuse_edges=%d", refuse_edges));
+    start_up();
+    trials = 28 + random_below(5);
+    $display("%0t: %0d ring writes around core resets, kind 3 required up to ring edge %0d after the rise",
+             $realtime, trials, refuse_edges);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int pc = random_below(PCS);
+      int low_cycles = 16 + random_below(8);
+      real offset = -35.0 + random_below(45001) / 1000.0;
+      logic [31:0] value;
+      logic [31:0] stored;
+      logic [31:0] readback;
+      logic [1:0] kind;
+      logic [31:0] answer;
+      bit abandoned;
+      realtime planned_take;
+      realtime fall_time;
+      realtime rise_time;
+      realtime take_time;
+      real distance;
+      int edges;
+      int latency;
+      do
+        value = random32();
+      while ((value & 32'h3F3F3F3F) == 0);
+      stored = value & 32'h3F3F3F3F;
+
+      // Write a nonzero ALIGN for the reset to clear
+      reg_write(top_address(REG_ALIGN), {24'd0, 2'(random_below(3)), 2'(random_below(3)), 2'(random_below(3)),
+                                         2'(1 + random_below(2))});
+
+      // Send the write so that the node takes it at the fifth ring edge from here
+      @(posedge ck_ring);
+      planned_take = $realtime + 5 * ring_period_ns;
+      fork
+        begin
+          #(3 * ring_period_ns + ring_drive_delay + 1.0);
+          ring_access(1'b1, pc_address(pc, REG_WSEL), value, kind, answer, abandoned);
+        end
+        begin
+          #(planned_take + offset - $realtime);
+          rst_core_n = 1'b0;
+          fall_time = $realtime;
+          repeat (low_cycles)
+            @(posedge ck_core);
+          #(period_ns * 0.4);
+          rst_core_n = 1'b1;
+          rise_time = $realtime;
+        end
+      join
+      take_time = ring_take_time;
+      latency = ring_answer_cycle - ring_take_cycle;
+
+      // Count ring edges from the rise to the take, 1 for the first edge after the rise and -1 for
+      // the last before it
+      distance = (take_time - rise_time) / ring_period_ns;
+      edges = distance > 0.0 ? int'($ceil(distance)) : int'($floor(distance));
+
+      wait_ready();
+      reg_read(pc_address(pc, REG_WSEL), readback);
+      reg_check(top_address(REG_ALIGN), 32'd0, "ALIGN after core reset");
+      $display("%0t: trial %0d, PC %0d, %s", $realtime, trial, pc,
+               {$sformatf("reset %.3f ns from the planned take for %0d cycles, ", offset, low_cycles),
+                $sformatf("take at ring edge %0d (%.3f ns after the fall), ", edges, take_time - fall_time),
+                $sformatf("kind %0d after %0d ring cycles, WSEL0 %08h of %08h", kind, latency, readback, stored)});
+
+      if (abandoned) begin
+        fail($sformatf("trial %0d: write of WSEL0 of PC %0d got no answer", trial, pc));
+        break;
+      end
+      if (latency > answer_bound)
+        fail($sformatf("trial %0d: write answered %0d ring cycles after its take, %0d allowed", trial, latency, answer_bound));
+      if (kind === 2'd3 && readback !== 32'd0)
+        fail($sformatf("trial %0d: write of %08h to WSEL0 of PC %0d answered with kind 3 reads %08h, not 0",
+                       trial, value, pc, readback));
+      if (kind === 2'd2 && edges > 0 && readback !== stored)
+        fail($sformatf("trial %0d: write taken at ring edge %0d after the reset answered with kind 2 reads %08h, not %08h",
+                       trial, edges, readback, stored));
+      if (kind === 2'd2 && edges < 0 && readback !== stored && readback !== 32'd0)
+        fail($sformatf("trial %0d: WSEL0 of PC %0d reads %08h, neither %08h nor 0", trial, pc, readback, stored));
+      if (edges >= 1 && edges <= refuse_edges && kind !== 2'd3)
+        fail($sformatf("trial %0d: write taken at ring edge %0d after the reset answered with kind %0d, not 3",
+                       trial, edges, kind));
+      if (kind === 2'd2 || kind === 2'd3) begin
+        answers_of_kind[kind]++;
+        if (edges < edge_min[kind])
+          edge_min[kind] = edges;
+        if (edges > edge_max[kind])
+          edge_max[kind] = edges;
+      end
+
+      // Keep the write selects that landed for the traffic below
+      for (int g = 0; g < 4; g++)
+        write_selects[pc][6*g +: 6] = readback[8*g +: 6];
+    end
+
+    for (int k = 2; k < 4; k++)
+      if (answers_of_kind[k] > 0)
+        $display("%0t: %0d writes answered with kind %0d, taken from ring edge %0d to %0d after the reset rose",
+                 $realtime, answers_of_kind[k], k, edge_min[k], edge_max[k]);
+      else
+        $display("%0t: no write answered with kind %0d", $realtime, k);
+
+    // Run traffic through the write selects that landed
+    gen_on = 1'b1;
+    wait_cycles(150);
+    quiet(40);
+  endtask
+
+  // LOG_STATUS while collision entries are logged and popped, and after each time the log empties
+  task automatic run_log_empty();
+    int pc = 3;
+    int rounds = 6;
+    logic [7:0] head_sequence = 8'd0;
+    start_up();
+    set_align(0, 1, 2, 0);
+    reg_check(top_address(REG_LOG_STATUS), 32'd0, "LOG_STATUS before any event");
+
+    for (int n = 1; n <= rounds; n++) begin
+      // Book one slot of PC 3 twice, with SID 1 and then SID 0, so that the second read is dropped
+      for (int i = 0; i < n; i++) begin
+        command_cycle(pc, 1, -1);
+        command_cycle(pc, 0, -1);
+        idle_cycle();
+        wait_cycles(20);
+      end
+      wait_cycles(20);
+      $display("%0t: %0d collisions on PC %0d, head sequence %0d", $realtime, n, pc, head_sequence);
+
+      // Pop every entry, checking the status before each pop
+      for (int i = 0; i < n; i++) begin
+        logic [31:0] entry;
+        int owner;
+        reg_check(top_address(REG_LOG_STATUS), {15'd0, 1'b0, head_sequence, 8'(n - i)},
+                  $sformatf("LOG_STATUS with %0d entries", n - i));
+        reg_read(top_address(REG_LOG_HEAD), entry);
+        if (!match_event(entry, owner) || entry[25:24] !== 2'd3)
+          fail($sformatf("log entry %08h is not a collision of PC %0d", entry, pc));
+        log_logged++;
+        reg_write(top_address(REG_LOG_POP), {24'd0, head_sequence});
+        head_sequence++;
+      end
+      reg_check(top_address(REG_LOG_STATUS), 32'd0, $sformatf("LOG_STATUS after popping %0d entries", n));
+      reg_check(top_address(REG_LOG_HEAD), 32'd0, "LOG_HEAD of an empty log");
+    end
+
+    if (count_coll[pc] != rounds * (rounds + 1) / 2)
+      fail($sformatf("%0d collisions booked on PC %0d, %0d planned", count_coll[pc], pc, rounds * (rounds + 1) / 2));
+    foreach (events[i])
+      if (!events[i].matched)
+        fail($sformatf("event of PC %0d kind %0d address %06h not logged", events[i].pc, events[i].kind, events[i].address));
+    reg_check(top_address(REG_LOG_DROPPED), 32'd0, "LOG_DROPPED");
+    check_counters(16'h0008);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2116,6 +2443,13 @@ module tdp_tb;
       "errlog": run_errlog();
       "backpressure": run_backpressure();
       "random": run_random();
+      "ring_full": run_ring_full();
+      "ring_core_reset": run_ring_core_reset();
+      "log_empty": run_log_empty();
+      "ring_log": begin
+        run_ring_full();
+        run_log_empty();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
