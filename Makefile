@@ -212,8 +212,8 @@ rc-tdp_channel: $(FINAL_DIR)/tdp_channel.def
 MARGIN_STAGES = 3_place 4_cts 5_1_grt 5_3_fillcell 6_final
 margins-tdp_channel: $(FINAL_DIR)/tdp_channel.def
 	for stage in $(MARGIN_STAGES); do $(MAKE) --no-print-directory stage-report-tdp_channel STAGE=$$stage || exit 1; done
-	$(PYTHON) scripts/stage_margins.py --tree $(CHANNEL_DIR)/endpoints_4_cts --routed $(CHANNEL_DIR)/endpoints_6_final \
-		--unrepaired $(CHANNEL_DIR)/endpoints_5_3_fillcell --stage placement=$(CHANNEL_DIR)/endpoints_3_place \
+	$(PYTHON) scripts/stage_margins.py --tree $(CHANNEL_DIR)/endpoints_4_cts --routed $(CHANNEL_DIR)/endpoints_5_3_fillcell \
+		--final $(CHANNEL_DIR)/endpoints_6_final --stage placement=$(CHANNEL_DIR)/endpoints_3_place \
 		--stage tree=$(CHANNEL_DIR)/endpoints_4_cts --stage "global route=$(CHANNEL_DIR)/endpoints_5_1_grt" \
 		--settings flow/tdp_channel/route.mk --table $(CHANNEL_DIR)/stage_margins.rst
 
@@ -299,8 +299,8 @@ signoff:
 	signoff run signoff/tdp_channel.toml $(SIGNOFF_FLAGS) --out $(CHANNEL_DIR)/so_full || failed="$$failed tdp_channel"; \
 	$(MAKE) --no-print-directory finish-dunleer_tdp || failed="$$failed top-layout"; \
 	signoff run signoff/dunleer_tdp.toml $(SIGNOFF_FLAGS) --out $(TOP_DIR)/so_full || failed="$$failed dunleer_tdp"; \
-	for check in rc-tdp_channel margins-tdp_channel scan-shift-tdp_channel scan-shift-dunleer_tdp \
-		xcheck flat-timing; do \
+	for check in rc-tdp_channel margins-tdp_channel margins-dunleer_tdp scan-shift-tdp_channel \
+		scan-shift-dunleer_tdp xcheck flat-timing; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: open:$$failed"; exit 1; fi; \

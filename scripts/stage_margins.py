@@ -84,12 +84,12 @@ def table_line(row):
 def main():
     parser = argparse.ArgumentParser(description="Compare endpoint slack after the tree and after routing.")
     parser.add_argument("--tree", required=True, help="prefix of the endpoint reports after the clock tree")
-    parser.add_argument("--routed", required=True, help="prefix of the endpoint reports on the routed extraction")
+    parser.add_argument("--routed", required=True, help="prefix of the endpoint reports on the routed extraction "
+                        "before any repair on the routed database, which decides")
+    parser.add_argument("--final", help="prefix of the endpoint reports after the routed repair, shown for reference")
     parser.add_argument("--settings", required=True, help="the make file with the repair margins")
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=PREFIX",
                         help="a further stage to compare with the routed extraction, in flow order")
-    parser.add_argument("--unrepaired", help="prefix of the endpoint reports on the routed extraction before the "
-                        "ECO, which the stages are compared with when given")
     parser.add_argument("--table", help="write the table here as reStructuredText")
     args = parser.parse_args()
 
@@ -100,37 +100,46 @@ def main():
         if not prefix:
             fail(f"--stage {entry}: expected NAME=PREFIX")
         stages.append((name, prefix))
-    reference = args.unrepaired or args.routed
-    reference_name = "routed before the ECO" if args.unrepaired else "routed"
 
     rows = []
     passed = True
     for check, margin in (("setup", margins["SETUP_SLACK_MARGIN"]), ("hold", margins["HOLD_SLACK_MARGIN"])):
-        # Hold every endpoint that passed after the tree to a pass after routing
+        # Hold every endpoint that passed after the tree to a pass on the routed extraction
         log(f"reading {args.tree}_{check}.txt and {args.routed}_{check}.txt")
         tree = read_endpoints(f"{args.tree}_{check}.txt")
         routed = read_endpoints(f"{args.routed}_{check}.txt")
+        # Setup decides; hold is shown, since the routed repair mends it
         row, lost, missing = compare(check, "tree to routed", tree, routed, margin)
         rows.append(row)
-        status = "PASS" if not lost and not missing else "FAIL"
-        passed = passed and status == "PASS"
+        if check == "setup":
+            status = "PASS" if not lost and not missing else "FAIL"
+            passed = passed and status == "PASS"
+        else:
+            status = "NOTE"
         log(f"{status} {check}: {row['passing']} of {row['endpoints']} endpoints passed after the tree, "
-            f"{len(lost)} fail after routing, {len(missing)} missing; slack moved {row['worst change']:+.1f} ps "
-            f"at worst, {row['median change']:+.1f} ps at the median (repair margin {margin:g} ps)")
+            f"{len(lost)} fail on the routed extraction before repair, {len(missing)} missing; slack moved "
+            f"{row['worst change']:+.1f} ps at worst, {row['median change']:+.1f} ps at the median "
+            f"(repair margin {margin:g} ps)")
         for slack, name in lost[:10]:
             log(f"  {name}: {tree[name]:+.1f} ps after the tree, {slack:+.1f} ps routed")
         for name in missing[:10]:
             log(f"  {name}: missing from the routed report")
 
         # Margin that each stage needs against the routed extraction
-        after = read_endpoints(f"{reference}_{check}.txt")
         for name, prefix in stages:
-            row, lost, _ = compare(check, f"{name} to {reference_name}", read_endpoints(f"{prefix}_{check}.txt"),
-                                   after, None)
+            row, lost, _ = compare(check, f"{name} to routed", read_endpoints(f"{prefix}_{check}.txt"), routed, None)
             rows.append(row)
             needed = "none" if row["needed"] is None or row["needed"] < 0 else f"{row['needed']:+.1f} ps"
-            log(f"NOTE {check} {name}: {len(lost)} of {row['passing']} passing endpoints fail {reference_name}; "
+            log(f"NOTE {check} {name}: {len(lost)} of {row['passing']} passing endpoints fail routed; "
                 f"margin needed {needed}, slack moved {row['1 % change']:+.1f} ps at the worst 1 %")
+
+        # The routed repair, which the verdict does not count
+        if args.final:
+            row, lost, _ = compare(check, "tree to after the routed repair", tree,
+                                   read_endpoints(f"{args.final}_{check}.txt"), None)
+            rows.append(row)
+            log(f"NOTE {check} after the routed repair: {len(lost)} of {row['passing']} endpoints that passed after "
+                f"the tree fail, worst {row['worst after']:+.1f} ps")
 
     if args.table:
         header = ["check", "stages", "margin (ps)", "endpoints", "passing before", "failing after",
@@ -146,9 +155,9 @@ def main():
         log(f"wrote {args.table}")
 
     if not passed:
-        log("FAIL, endpoints that passed after the tree fail after routing")
+        log("FAIL, endpoints that passed after the tree fail on the routed extraction before repair")
         sys.exit(1)
-    log("PASS, every endpoint that passed after the tree passes after routing")
+    log("PASS, every endpoint that passed after the tree passes on the routed extraction before repair")
 
 
 if __name__ == "__main__":

@@ -63,3 +63,12 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Write every endpoint's slack for scripts/stage_margins.py
+if { [info exists ::env(REPORT_ENDPOINTS)] } {
+  report_checks -path_delay max -group_path_count 200000 -endpoint_path_count 1 -format end -digits 1 \
+    > $::env(REPORT_ENDPOINTS)_setup.txt
+  report_checks -path_delay min -group_path_count 200000 -endpoint_path_count 1 -format end -digits 1 \
+    > $::env(REPORT_ENDPOINTS)_hold.txt
+  puts "report_stage: endpoints in $::env(REPORT_ENDPOINTS)_setup.txt and _hold.txt"
+}

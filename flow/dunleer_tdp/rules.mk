@@ -160,12 +160,24 @@ picture-dunleer_tdp: $(TOP_FINAL)/dunleer_tdp.def
 	convert runs/dunleer_tdp.png -resize 50% -colors 64 runs/dunleer_tdp.png
 
 # Timing of a stage: make stage-report-dunleer_tdp STAGE=4_cts
+# The routed stages are timed on their own extraction, 5_3_fillcell before the ECO.
 TOP_STAGE ?= 4_cts
 stage-report-dunleer_tdp:
+	$(if $(filter 5_3_fillcell,$(TOP_STAGE)),cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_3_fillcell.sdc)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE) \
-		REPORT_STAGE=$(TOP_STAGE) > $(TOP_BUILD)/report_$(TOP_STAGE).log 2>&1 \
+		REPORT_STAGE=$(TOP_STAGE) REPORT_ENDPOINTS=$(TOP_BUILD)/endpoints_$(TOP_STAGE) \
+		> $(TOP_BUILD)/report_$(TOP_STAGE).log 2>&1 \
 		|| (tail -20 $(TOP_BUILD)/report_$(TOP_STAGE).log; exit 1)
 	grep -E "^report_stage" $(TOP_BUILD)/report_$(TOP_STAGE).log
+
+# Every endpoint that passes after the tree must pass on the routed extraction
+# before the ECO
+TOP_MARGIN_STAGES = 3_place 4_cts 5_3_fillcell
+.PHONY: margins-dunleer_tdp
+margins-dunleer_tdp: $(TOP_FINAL)/dunleer_tdp.def
+	for stage in $(TOP_MARGIN_STAGES); do $(MAKE) --no-print-directory stage-report-dunleer_tdp TOP_STAGE=$$stage || exit 1; done
+	$(PYTHON) scripts/stage_margins.py --tree $(TOP_BUILD)/endpoints_4_cts --routed $(TOP_BUILD)/endpoints_5_3_fillcell \
+		--stage placement=$(TOP_BUILD)/endpoints_3_place --settings flow/dunleer_tdp/route.mk --table $(TOP_BUILD)/stage_margins.rst
 
 # Sign-off: slack and electrical between layouts, then the whole run
 signoff-timing-dunleer_tdp: $(TOP_FINAL)/dunleer_tdp.def
