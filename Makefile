@@ -94,7 +94,7 @@ ORFS = taskset -c $(CHANNEL_CPUS) $(MAKE) --no-print-directory -C $(ORFS_WORK) -
 	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FIELD_DIR=$(abspath $(FIELD_DIR)) \
 	NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 FLOORPLAN_FILES = $(addprefix flow/tdp_channel/,config.mk outline.tcl pins.tcl scan_swap.tcl macros.tcl \
-	tapcell.tcl pdn.tcl) constraints/tdp_channel.func.sdc
+	tapcell.tcl pdn.tcl supply_m6.tcl) constraints/tdp_channel.func.sdc
 PLACE_FILES = $(addprefix flow/tdp_channel/,config.mk scan_stitch.tcl write_placed_def.tcl)
 
 # Stamps hash the netlist once it is built, hence the order-only prerequisites
@@ -230,8 +230,12 @@ early-tdp_channel: $(ORFS_RESULTS)/3_place.odb
 # Floorplan check on the placed partition
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(ORFS_RESULTS)/3_place.def \
-		--config flow/tdp_channel/config.mk --platform $(PLATFORM_DIR) \
+		--config flow/tdp_channel/config.mk --platform $(PLATFORM_DIR) --tech-lef $(TECH_LEF) \
 		--field-lef $(FIELD_LEF) --cell-lefs $(PLATFORM_DIR)/lef --project-root $(CURDIR)
+
+# Reserved M6 tracks on the routed partition, which is never rebuilt here
+check-m6-tdp_channel:
+	$(PYTHON) scripts/check_floorplan.py --m6-only --def $(ORFS_RESULTS)/6_final.def --tech-lef $(TECH_LEF)
 
 # Tests of the project's own checks
 test: $(PLATFORM_STAMP) $(FIELD_LEF)
@@ -299,7 +303,7 @@ signoff:
 	signoff run signoff/tdp_channel.toml $(SIGNOFF_FLAGS) --out $(CHANNEL_DIR)/so_full || failed="$$failed tdp_channel"; \
 	$(MAKE) --no-print-directory finish-dunleer_tdp || failed="$$failed top-layout"; \
 	signoff run signoff/dunleer_tdp.toml $(SIGNOFF_FLAGS) --out $(TOP_DIR)/so_full || failed="$$failed dunleer_tdp"; \
-	for check in rc-tdp_channel margins-tdp_channel margins-dunleer_tdp scan-shift-tdp_channel \
+	for check in rc-tdp_channel margins-tdp_channel margins-dunleer_tdp check-m6-tdp_channel scan-shift-tdp_channel \
 		scan-shift-dunleer_tdp xcheck flat-timing; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -332,10 +332,12 @@ south (MX)      215.856 - 0.192 k, k = 0 to 1092 (down to 6.192)    over each pa
 ==============  ==================================================  ==========================
 
 Note that the mirrored south row puts its reserved tracks 0.048 um off the north row's 0.192 um
-phase. The partitions' M6 supply straps, one pair of 0.288 um straps in every 5.4 um, cover some
-of the reserved tracks, and the top's vias from M7 land on those straps. Both abstracts obstruct
-all of M6 over the partitions, so a router that reads them sees no free track there. Open the
-reserved tracks between the supply straps in your own blockages.
+phase. All 1,093 reserved tracks over each partition are free. The partitions' M6 supply straps are
+0.032 um wide, each on the track just above a reserved track (just below it in the south row), one
+of each net in every 0.576 um, and the top's vias from M7 land on them. A bus wire of the minimum
+width on a reserved track keeps the kit's spacing to them. Both abstracts obstruct all of M6 over
+the partitions, so a router that reads them sees no free track there. Open the reserved tracks in
+your own blockages.
 
 TSV fields
 ----------

@@ -794,8 +794,16 @@ M6 and routing
 ~~~~~~~~~~~~~~
 
 At 210 um the partition has 3,281 M6 tracks (0.064 um pitch), of which every third one (1,093) is
-removed for the die's buses. The field obstructs M1 to M5 only, so the blocked third and the
-partition's M6 straps both fit over it. Global routing shows no edge over capacity and detailed
-routing leaves no violation (run tdp_channel route 2). The lane pins of the field and the
+removed for the die's buses. The field obstructs M1 to M5 only, so the blocked third runs over it
+too. The partition's M6 supply straps keep off the reserved tracks. Each is 0.032 um wide, the
+minimum, and lies on the kept track just above a reserved track, where a bus wire on that reserved
+track keeps the kit's spacing to it. VDD and VSS take every third reserved track in turn, so each net
+has a strap every 0.576 um (0.30 um of M6 in every 5.4 um, where a 0.288 um strap every 5.4 um gave
+0.288 um). The grid generator places no via on a strap of the minimum width, so the flow draws the
+M6 straps, their pins and one or two VIA56 cuts at every crossing with an M5 strap or a field
+supply bar after the grid. The straps leave global routing 643,272 M6 resources, about a tenth
+fewer than the 0.288 um straps, and detailed routing leaves no violation (run tdp_channel route 4).
+The floorplan check fails when any supply or signal shape comes closer to a reserved track's centre
+line than a bus wire there allows. The lane pins of the field and the
 partition's own pins stand only where no SRAM shadows them, which removed the congestion that the
 first placements showed in the keep-out (402% peak).

@@ -2,6 +2,7 @@
 # Partition floorplan check
 
 import argparse
+import bisect
 import re
 import sys
 from collections import defaultdict
@@ -17,6 +18,14 @@ FIELD = "tdp_tsv_field"
 COLUMN_TOLERANCE_UM = 0.5
 CHAIN_SPREAD = 0.10
 FACING = {0: "FN", 1: "N"}
+RESERVED_LAYER = "M6"
+COVERED_SHOWN = 8
+
+# DEF orientations as maps of a point about the origin
+ORIENTS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 
 
 class Report:
@@ -175,6 +184,498 @@ def read_def(path):
     return design
 
 
+def lef_layer_rules(path, layer):
+    # Width, pitch and parallel spacing of one routing layer
+    text = Path(path).read_text()
+    block = re.search(rf"^\s*LAYER\s+{layer}\s*$(.*?)^\s*END\s+{layer}\s*$", text, re.M | re.S)
+    if not block:
+        fail(f"{path}: no LAYER {layer}")
+    body = re.sub(r"#[^\n]*", "", block.group(1))
+    unread = [name for name in re.findall(r"PROPERTY\s+(\w+)", body) if name == "LEF58_SPACINGTABLE"]
+    if unread:
+        fail(f"{path}: {layer} has a {unread[0]} property, which this check does not read")
+    body = re.sub(r'"[^"]*"', "", body)
+    rules = {"direction": None, "pitch": None, "width": None, "spacing": 0.0, "ranges": [], "table": None}
+    for statement in body.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "DIRECTION":
+                rules["direction"] = words[1]
+            elif words[0] == "PITCH":
+                rules["pitch"] = [float(v) for v in words[1:]]
+            elif words[0] == "WIDTH":
+                rules["width"] = float(words[1])
+            elif words[0] == "SPACING" and len(words) == 2:
+                rules["spacing"] = max(rules["spacing"], float(words[1]))
+            elif words[0] == "SPACING" and words[2] == "RANGE" and len(words) == 5:
+                rules["ranges"].append((float(words[3]), float(words[4]), float(words[1])))
+            elif words[0] == "SPACING" and words[2] in ("ENDOFLINE", "SAMENET", "NOTCHLENGTH", "ENDOFNOTCHWIDTH"):
+                continue
+            elif words[0] == "SPACING":
+                fail(f"{path}: {layer} SPACING rule '{' '.join(words)}' is not read by this check")
+            elif words[0] == "SPACINGTABLE":
+                if words[1] != "PARALLELRUNLENGTH":
+                    fail(f"{path}: {layer} SPACINGTABLE {words[1]} is not read by this check")
+                first_row = words.index("WIDTH")
+                lengths = [float(v) for v in words[2:first_row]]
+                rows = []
+                for row in " ".join(words[first_row:]).split("WIDTH")[1:]:
+                    values = [float(v) for v in row.split()]
+                    if len(values) != len(lengths) + 1:
+                        fail(f"{path}: {layer} SPACINGTABLE row 'WIDTH{row}' does not match its lengths")
+                    rows.append((values[0], values[1:]))
+                rules["table"] = (lengths, rows)
+        except (IndexError, ValueError):
+            fail(f"{path}: {layer} statement '{' '.join(words)}' cannot be read")
+    if rules["width"] is None or not rules["pitch"]:
+        fail(f"{path}: {layer} has no WIDTH or PITCH")
+    if not rules["spacing"] and not rules["ranges"] and not rules["table"]:
+        fail(f"{path}: {layer} has no spacing rule")
+    pitch = rules["pitch"]
+    rules["pitch"] = pitch[1] if len(pitch) > 1 and rules["direction"] == "HORIZONTAL" else pitch[0]
+    return rules
+
+
+def layer_spacing(rules, width, run):
+    # Spacing of a shape of this width and run beside a minimum-width wire, in um
+    wider = max(width, rules["width"])
+    spacing = rules["spacing"]
+    for low, high, value in rules["ranges"]:
+        if low <= width <= high or low <= rules["width"] <= high:
+            spacing = max(spacing, value)
+    if rules["table"]:
+        lengths, rows = rules["table"]
+        column = max([i for i, length in enumerate(lengths) if length <= run] or [0])
+        row = [values for threshold, values in rows if threshold <= wider]
+        if row:
+            spacing = max(spacing, row[-1][column])
+    return spacing
+
+
+def lef_via_rects(path, layer):
+    # Shapes of each technology via on one layer, in um
+    text = Path(path).read_text()
+    vias = {}
+    for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        if re.search(r"^\s*VIARULE\b", body, re.M):
+            vias[name] = None
+            continue
+        rects, current = [], None
+        for statement in body.split(";"):
+            words = statement.split()
+            if words[:1] == ["LAYER"]:
+                current = words[1]
+            elif words[:1] == ["RECT"] and current == layer:
+                rects.append(tuple(float(v) for v in words[1:5]))
+        vias[name] = rects
+    return vias
+
+
+def def_statements(path):
+    # DEF words grouped by statement, with each END line a statement of its own
+    words, ending = [], False
+    with open(path) as handle:
+        for line in handle:
+            for word in line.split():
+                if ending:
+                    yield ["END", word]
+                    ending = False
+                elif word == "END" and not words:
+                    ending = True
+                elif word == ";":
+                    yield words
+                    words = []
+                elif word.endswith(";"):
+                    words.append(word[:-1])
+                    yield words
+                    words = []
+                else:
+                    words.append(word)
+    if words:
+        fail(f"{path}: statement '{' '.join(words[:6])} ...' has no end")
+
+
+def place_rect(rect, x, y, orient="N"):
+    if orient not in ORIENTS:
+        fail(f"unknown orientation {orient}")
+    corners = [ORIENTS[orient](rect[0], rect[1]), ORIENTS[orient](rect[2], rect[3])]
+    xs, ys = [c[0] + x for c in corners], [c[1] + y for c in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_points(words, i, count):
+    # Point pairs from "( x y ) ( x y ) ..." starting at words[i]
+    points = []
+    for _ in range(count):
+        if words[i] != "(" or words[i + 3] != ")":
+            raise ValueError(" ".join(words[i:i + 4]))
+        points.append((float(words[i + 1]), float(words[i + 2])))
+        i += 4
+    return points, i
+
+
+# Shapes of one layer in a DEF, by kind
+class ReservedLayer:
+    def __init__(self, path, layer, tech_lef):
+        self.path, self.layer = path, layer
+        self.rules = lef_layer_rules(tech_lef, layer)
+        self.lef_vias = lef_via_rects(tech_lef, layer)
+        self.units = None
+        self.die = None
+        self.tracks = []
+        self.vias = {}
+        self.rule_names = set()
+        self.rule_widths = {}
+        self.shapes = []
+
+    def fail(self, message):
+        fail(f"{self.path}: {message}")
+
+    def dbu(self, microns):
+        return microns * self.units
+
+    def via_rects(self, name):
+        if name in self.vias:
+            return self.vias[name]
+        rects = self.lef_vias.get(name, "unknown")
+        if rects == "unknown":
+            self.fail(f"via {name} in a route is neither in the DEF's VIAS nor in the technology LEF")
+        if rects is None:
+            self.fail(f"via {name} of the technology LEF is a via rule, which this check does not read")
+        return [tuple(self.dbu(v) for v in rect) for rect in rects]
+
+    def add(self, kind, net, rect):
+        if rect[2] - rect[0] > 0 and rect[3] - rect[1] > 0:
+            self.shapes.append((kind, net, rect))
+
+    def read(self):
+        section, ended = None, False
+        for words in def_statements(self.path):
+            if not words:
+                continue
+            head = words[0]
+            try:
+                if head == "END":
+                    section = None
+                    ended = words[1] == "DESIGN"
+                elif head == "-":
+                    if section == "VIAS":
+                        self.read_via(words)
+                    elif section == "NONDEFAULTRULES":
+                        self.read_rule(words)
+                    elif section == "PINS":
+                        self.read_pin(words)
+                    elif section in ("SPECIALNETS", "NETS"):
+                        self.read_net(words, section == "SPECIALNETS")
+                elif len(words) == 2 and words[1].isdigit():
+                    section = head
+                elif head == "UNITS":
+                    self.units = float(words[3])
+                elif head == "DIEAREA":
+                    points, _ = read_points(words, 1, (len(words) - 1) // 4)
+                    xs, ys = [p[0] for p in points], [p[1] for p in points]
+                    self.die = (min(xs), min(ys), max(xs), max(ys))
+                elif head == "TRACKS" and self.layer in words[words.index("LAYER") + 1:]:
+                    if words[1] == "Y":
+                        self.tracks.append((int(words[2]), int(words[4]), int(words[6])))
+            except (IndexError, KeyError, TypeError, ValueError) as error:
+                self.fail(f"cannot read '{' '.join(words[:8])} ...' ({error})")
+        if not ended:
+            self.fail("ends before END DESIGN")
+        if self.units is None or self.die is None:
+            self.fail("no UNITS or DIEAREA")
+
+    def read_via(self, words):
+        # Via definitions by rectangles or by a via rule
+        name, rects = words[1], []
+        groups = " ".join(words[2:]).split("+")[1:]
+        fields = {}
+        for group in groups:
+            parts = group.split()
+            if not parts:
+                continue
+            if parts[0] == "RECT" and parts[1] == self.layer:
+                points, _ = read_points(parts, parts.index("("), 2)
+                rects.append((points[0][0], points[0][1], points[1][0], points[1][1]))
+            elif parts[0] == "POLYGON" and parts[1] == self.layer:
+                values = [float(v) for v in parts[2:] if v not in ("(", ")")]
+                rects.append((min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+            else:
+                fields[parts[0]] = parts[1:]
+        if "VIARULE" in fields:
+            bottom, _, top = fields["LAYERS"]
+            cut_x, cut_y = (float(v) for v in fields["CUTSIZE"])
+            space_x, space_y = (float(v) for v in fields["CUTSPACING"])
+            enclosure = [float(v) for v in fields["ENCLOSURE"]]
+            rows, columns = (int(v) for v in fields.get("ROWCOL", ["1", "1"]))
+            origin = [float(v) for v in fields.get("ORIGIN", ["0", "0"])]
+            offset = [float(v) for v in fields.get("OFFSET", ["0", "0", "0", "0"])]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            for metal, index in ((bottom, 0), (top, 2)):
+                if metal == self.layer:
+                    centre_x = origin[0] + offset[index]
+                    centre_y = origin[1] + offset[index + 1]
+                    extra_x, extra_y = enclosure[index], enclosure[index + 1]
+                    rects.append((centre_x - half_x - extra_x, centre_y - half_y - extra_y,
+                                  centre_x + half_x + extra_x, centre_y + half_y + extra_y))
+        self.vias[name] = rects
+
+    def read_rule(self, words):
+        # Non-default wire width on the layer
+        self.rule_names.add(words[1])
+        for i, word in enumerate(words):
+            if word == "LAYER" and words[i + 1] == self.layer:
+                self.rule_widths[words[1]] = float(words[words.index("WIDTH", i) + 1])
+
+    def read_pin(self, words):
+        # Port shapes, placed by each port's location and orientation
+        supply = "SPECIAL" in words or "POWER" in words or "GROUND" in words
+        kind = "supply pin" if supply else "signal pin"
+        pending = []
+        i = 2
+        while i < len(words):
+            word = words[i]
+            if word == "PORT":
+                pending = []
+                i += 1
+            elif word == "LAYER":
+                layer = words[i + 1]
+                i += 2
+                while words[i] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    i += 2
+                points, i = read_points(words, i, 2)
+                if layer == self.layer:
+                    pending.append((points[0][0], points[0][1], points[1][0], points[1][1]))
+            elif word == "POLYGON":
+                layer = words[i + 1]
+                i += 2
+                while words[i] == "MASK":
+                    i += 2
+                values = []
+                while i < len(words) and words[i] == "(":
+                    points, i = read_points(words, i, 1)
+                    values.extend(points[0])
+                if layer == self.layer:
+                    pending.append((min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+            elif word == "VIA":
+                name = words[i + 1]
+                i += 2
+                while words[i] == "MASK":
+                    i += 2
+                points, i = read_points(words, i, 1)
+                for rect in self.via_rects(name):
+                    pending.append(place_rect(rect, *points[0]))
+            elif word in ("PLACED", "FIXED", "COVER"):
+                points, i = read_points(words, i + 1, 1)
+                orient = words[i]
+                for rect in pending:
+                    self.add(kind, words[1], place_rect(rect, points[0][0], points[0][1], orient))
+                pending = []
+                i += 1
+            else:
+                i += 1
+
+    def read_net(self, words, special):
+        # Wires, vias and patches of one net's routing
+        net = words[1]
+        if special:
+            kind = "supply wiring" if "POWER" in words or "GROUND" in words else "special wiring"
+        else:
+            kind = "signal wiring"
+        rule = None
+        for i, word in enumerate(words[:-1]):
+            if word == "NONDEFAULTRULE" and words[i - 1] == "+":
+                rule = words[i + 1]
+        if rule is not None and rule not in self.rule_names:
+            self.fail(f"net {net} names the rule {rule}, which the DEF does not define")
+        i, count = 2, len(words)
+        while i < count:
+            if words[i] == "+" and i + 1 < count and words[i + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"):
+                i += 3 if words[i + 1] == "SHIELD" else 2
+                i = self.read_path(words, i, special, net, kind, rule)
+            elif words[i] == "+" and special and i + 1 < count and words[i + 1] in ("RECT", "POLYGON"):
+                layer = words[i + 2]
+                i += 3
+                while words[i] == "+" and words[i + 1] == "MASK":
+                    i += 3
+                values = []
+                while i < count and words[i] == "(":
+                    points, i = read_points(words, i, 1)
+                    values.extend(points[0])
+                if layer == self.layer:
+                    self.add(kind, net, (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+            else:
+                i += 1
+
+    def read_path(self, words, i, special, net, kind, rule):
+        count = len(words)
+        default_width = self.dbu(self.rules["width"])
+        while i < count:
+            layer = words[i]
+            i += 1
+            width, taper = default_width, False
+            if special:
+                width = float(words[i])
+                i += 1
+            elif rule in self.rule_widths and layer == self.layer:
+                width = self.rule_widths[rule]
+            point, extension, virtual = None, None, False
+            while i < count:
+                word = words[i]
+                if word == "NEW" or word == "+" and not (special and words[i + 1] in ("SHAPE", "MASK", "STYLE")):
+                    break
+                if word == "+" and words[i + 1] == "STYLE":
+                    self.fail(f"net {net} has a STYLE route, which this check does not read")
+                if word == "+":
+                    i += 3
+                elif word == "MASK":
+                    i += 2
+                elif word == "TAPERRULE":
+                    taper = True
+                    i += 2
+                elif word == "TAPER":
+                    taper = True
+                    i += 1
+                elif word == "STYLE":
+                    self.fail(f"net {net} has a STYLE route, which this check does not read")
+                elif word == "VIRTUAL":
+                    virtual = True
+                    i += 1
+                elif word == "(":
+                    end = words.index(")", i)
+                    values = words[i + 1:end]
+                    x = point[0] if values[0] == "*" else float(values[0])
+                    y = point[1] if values[1] == "*" else float(values[1])
+                    here = float(values[2]) if len(values) > 2 else None
+                    if point is not None and not virtual and layer == self.layer:
+                        wire_width = default_width if taper else width
+                        self.add_segment(kind, net, point, extension, (x, y), here, wire_width, special)
+                    point, extension, virtual = (x, y), here, False
+                    i = end + 1
+                elif word == "RECT":
+                    if words[i + 1] != "(" or words[i + 6] != ")":
+                        raise ValueError(" ".join(words[i:i + 7]))
+                    values = [float(v) for v in words[i + 2:i + 6]]
+                    if layer == self.layer:
+                        self.add(kind, net, (point[0] + values[0], point[1] + values[1],
+                                             point[0] + values[2], point[1] + values[3]))
+                    i += 7
+                else:
+                    orient = "N"
+                    i += 1
+                    if i < count and words[i] in ORIENTS:
+                        orient = words[i]
+                        i += 1
+                    steps = [(0.0, 0.0)]
+                    if i < count and words[i] == "DO":
+                        across, down = int(words[i + 1]), int(words[i + 3])
+                        step_x, step_y = float(words[i + 5]), float(words[i + 6])
+                        steps = [(a * step_x, b * step_y) for a in range(across) for b in range(down)]
+                        i += 7
+                    for rect in self.via_rects(word):
+                        for dx, dy in steps:
+                            self.add(kind, net, place_rect(rect, point[0] + dx, point[1] + dy, orient))
+            if i >= count or words[i] != "NEW":
+                return i
+            i += 1
+        return i
+
+    def add_segment(self, kind, net, start, start_extension, end, end_extension, width, special):
+        default = 0.0 if special else width / 2
+        start_extension = default if start_extension is None else start_extension
+        end_extension = default if end_extension is None else end_extension
+        if start[1] == end[1]:
+            (low, low_extension), (high, high_extension) = sorted([(start[0], start_extension), (end[0], end_extension)])
+            rect = (low - low_extension, start[1] - width / 2, high + high_extension, start[1] + width / 2)
+        elif start[0] == end[0]:
+            (low, low_extension), (high, high_extension) = sorted([(start[1], start_extension), (end[1], end_extension)])
+            rect = (start[0] - width / 2, low - low_extension, start[0] + width / 2, high + high_extension)
+        else:
+            self.fail(f"net {net} has a diagonal wire from {start} to {end}")
+        self.add(kind, net, rect)
+
+
+def check_reserved_tracks(def_path, tech_lef, report):
+    # Shapes on the layer clear of every track that the plan leaves out
+    name = RESERVED_LAYER
+    layer = ReservedLayer(def_path, name, tech_lef)
+    layer.read()
+    rules, units = layer.rules, layer.units
+    spacings = [f"{rules['spacing']:g} um"] if rules["spacing"] else []
+    if rules["table"]:
+        spacings += [f"{values[-1]:g} um" + (f" beside shapes from {threshold:g} um wide" if threshold else "")
+                     for threshold, values in rules["table"][1]]
+    spacings += [f"{value:g} um for widths {low:g} to {high:g} um" for low, high, value in rules["ranges"]]
+    spacings = list(dict.fromkeys(spacings))
+    print(f"check_floorplan: {name} rules from {Path(tech_lef).name}: width {rules['width']:g} um, "
+          f"pitch {rules['pitch']:g} um, spacing {', '.join(spacings)}", flush=True)
+
+    # Reserved tracks are the gaps in the layer's own pitch between the plan's tracks
+    if not layer.tracks:
+        fail(f"{def_path}: no horizontal {name} tracks, so the reserved ones are unknown")
+    pitch = round(rules["pitch"] * units)
+    kept = sorted({start + k * step for start, count, step in layer.tracks for k in range(count)})
+    off_pitch = [y for y in kept if (y - kept[0]) % pitch]
+    if off_pitch:
+        fail(f"{def_path}: {name} track at y {off_pitch[0] / units:.3f} um is off the {rules['pitch']:g} um pitch")
+    kept_set = set(kept)
+    reserved = [y for y in range(kept[0], kept[-1] + 1, pitch) if y not in kept_set]
+
+    # Shapes of each kind, wiring ahead of pins and wide shapes first
+    kinds = defaultdict(int)
+    for kind, _, _ in layer.shapes:
+        kinds[kind] += 1
+    layer.shapes.sort(key=lambda shape: (shape[0].endswith("pin"), -min(shape[2][2] - shape[2][0],
+                                                                        shape[2][3] - shape[2][1])))
+    print(f"check_floorplan: {name} shapes: " + (", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+                                               or "none"), flush=True)
+    supply = kinds["supply wiring"]
+    report.check(supply > 0, f"{supply} {name} supply shapes in the special wiring")
+    if not reserved:
+        report.check(False, f"{name} reservation: the track plan leaves no {name} track out")
+        return
+
+    # Covered tracks
+    half = rules["width"] / 2
+    die = layer.die
+    covered = {}
+    by_kind = defaultdict(set)
+    for kind, net, rect in layer.shapes:
+        run = (min(rect[2], die[2]) - max(rect[0], die[0])) / units
+        if run <= 0:
+            continue
+        width = min(rect[2] - rect[0], rect[3] - rect[1]) / units
+        need = half + layer_spacing(rules, width, run)
+        reach = round(need * units, 3)
+        first = bisect.bisect_right(reserved, rect[1] - reach)
+        last = bisect.bisect_left(reserved, rect[3] + reach)
+        for y in reserved[first:last]:
+            covered.setdefault(y, (kind, net, rect, width, need))
+            by_kind[kind].add(y)
+    detail = ", ".join(f"{len(tracks)} by {kind}" for kind, tracks in sorted(by_kind.items()))
+    report.check(not covered, f"{name} reservation: {len(reserved)} reserved tracks (y {reserved[0] / units:.3f} to "
+                              f"{reserved[-1] / units:.3f} um), {len(reserved) - len(covered)} free, "
+                              f"{len(covered)} covered" + (f" ({detail})" if covered else ""))
+    for y in sorted(covered)[:COVERED_SHOWN]:
+        kind, net, rect, width, need = covered[y]
+        gap = max(0.0, rect[1] - y, y - rect[3]) / units
+        print(f"check_floorplan: track y {y / units:.3f} um: {net} {kind} {width:.3f} um wide, y {rect[1] / units:.3f} "
+              f"to {rect[3] / units:.3f} um, x {rect[0] / units:.3f} to {rect[2] / units:.3f} um, is {gap:.3f} um "
+              f"from the centre line ({need:.3f} um needed)", flush=True)
+    if len(covered) > COVERED_SHOWN:
+        print(f"check_floorplan: and {len(covered) - COVERED_SHOWN} more covered tracks", flush=True)
+
+
+def finish(report):
+    if report.failures:
+        print(f"check_floorplan: FAIL, {report.failures} checks failed", flush=True)
+        sys.exit(1)
+    print("check_floorplan: PASS", flush=True)
+
+
 def box_of(location, size):
     x, y, orient = location
     width, height = size
@@ -245,14 +746,32 @@ def trace_chains(design):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed partition to its floorplan.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--platform", required=True)
-    parser.add_argument("--field-lef", required=True)
-    parser.add_argument("--cell-lefs", required=True, help="folder of the platform's LEFs")
+    parser.add_argument("--tech-lef", required=True, help="the platform's technology LEF, for the M6 rules")
+    parser.add_argument("--m6-only", action="store_true", help="check only the reserved M6 tracks, as on a routed DEF")
+    parser.add_argument("--config")
+    parser.add_argument("--platform")
+    parser.add_argument("--field-lef")
+    parser.add_argument("--cell-lefs", help="folder of the platform's LEFs")
     parser.add_argument("--project-root", default=".", help="the folder that PROJECT_ROOT names in the settings")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.config, args.field_lef):
+    for path in (args.def_file, args.tech_lef):
+        if not Path(path).exists():
+            fail(f"{path} does not exist")
+
+    # Reserved tracks alone
+    if args.m6_only:
+        print(f"check_floorplan: reading {args.def_file}", flush=True)
+        report = Report()
+        check_reserved_tracks(args.def_file, args.tech_lef, report)
+        finish(report)
+        return
+
+    missing = [f"--{name.replace('_', '-')}" for name in ("config", "platform", "field_lef", "cell_lefs")
+               if getattr(args, name) is None]
+    if missing:
+        fail(f"{' '.join(missing)} needed unless --m6-only")
+    for path in (args.config, args.field_lef):
         if not Path(path).exists():
             fail(f"{path} does not exist")
     settings = read_settings(args.config, {"PLATFORM_DIR": args.platform,
@@ -366,6 +885,7 @@ def main():
                      f"M6 keeps {len(kept)} of {full} tracks, every third one removed")
     others = [t for t in design["tracks"] if t[4] in ("M7", "M8", "M9")]
     report.check(not others, f"no tracks above M6 ({len(others)} found)")
+    check_reserved_tracks(args.def_file, args.tech_lef, report)
 
     # Scan chains
     chains = trace_chains(design)
@@ -385,10 +905,7 @@ def main():
         report.check((max(lengths) - min(lengths)) / max(lengths) <= CHAIN_SPREAD,
                      f"chain lengths {min(lengths)} to {max(lengths)}")
 
-    if report.failures:
-        print(f"check_floorplan: FAIL, {report.failures} checks failed", flush=True)
-        sys.exit(1)
-    print("check_floorplan: PASS", flush=True)
+    finish(report)
 
 
 if __name__ == "__main__":

@@ -57,6 +57,7 @@ export MACRO_ROWS_HALO_X = $(SRAM_HALO)
 export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_m6.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -165,6 +165,46 @@ proc resize_hold_ends {setup_margin depth} {
     }
 }
 
+# Delay only the port's leg of each port path that still misses hold
+# The write FIFO's tail select and count registers are clocked up to 20 ps
+# after the port reference register at FF and up to 35 ps before it at SS,
+# and the gates ahead of them also carry register paths with no setup to
+# spare. A buffer therefore goes between the port's input buffer and the
+# first gate of the path, where only port paths pass, and keeps the size and
+# flavour with the best of setup above the margin and hold. A pad that helps
+# neither is taken out again.
+proc pad_port_hold {setup_margin} {
+    set loads {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+        set pins [[$path_end path] pins]
+        if {[llength $pins] >= 4 && [[lindex $pins end] is_top_level_port]} {
+            lappend loads [get_full_name [lindex $pins end-3]]
+        }
+    }
+    foreach name [lsort -unique $loads] {
+        set load [get_pins $name]
+        set before [expr {min([get_property $load slack_max] - $setup_margin, [get_property $load slack_min])}]
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load -buffer_name hold_pad]
+        set out [get_pins -of_objects $buffer -filter "direction == output"]
+        set tried {}
+        foreach master {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+            replace_cell $buffer $master
+            set setup [get_property $out slack_max]
+            set hold [get_property $out slack_min]
+            lappend tried [list [expr {min($setup - $setup_margin, $hold)}] $master $setup $hold]
+        }
+        lassign [lindex [lsort -real -decreasing -index 0 $tried] 0] score master setup hold
+        if {$score <= $before} {
+            set buffer_name [get_full_name $buffer]
+            remove_buffers [list $buffer_name]
+            puts [format "eco: %s not delayed, best %s gives setup %.1f, hold %.1f ps" $name $master $setup $hold]
+            continue
+        }
+        replace_cell $buffer $master
+        puts [format "eco: %s delayed by %s, setup %.1f, hold %.1f ps" $name $master $setup $hold]
+    }
+}
+
 # Put a buffer between each port and the logic behind it
 source [file join [file dirname [info script]] .. port_buffers.tcl]
 
@@ -190,6 +230,7 @@ proc eco_round {block round} {
     repair_timing -hold -hold_margin 0 -verbose
     swap_spare_hold 10 10
     resize_hold_ends 4 4
+    pad_port_hold 4
     detailed_placement
     filler_placement $::env(FILL_CELLS)
     check_placement
