@@ -257,7 +257,10 @@ Scan
 
 The quadrant has 32 scan chains, from `scan_in[i]` to `scan_out[i]`. Every flop is a scan flop and
 every clock gate takes `scan_en` as its test enable. Shift with `scan_en` and `scan_mode` high and
-both clocks at 100 MHz. Each chain passes four partition chains. Chains 0 to 30 also carry the
+both clocks at 100 MHz from one source, since chain 31 passes from `ck_core` flops through a
+lockup latch into the `ck_ring` flops. The rising edges of `ck_ring` may lead or trail those of
+`ck_core` by up to 1 ns at the ports, which the shift mode's constraints time as uncertainty between
+the two clocks. Each chain passes four partition chains. Chains 0 to 30 also carry the
 top's `ck_core` flops, and chain 31 carries the `ck_ring` flops. A lockup latch stands wherever a
 chain passes between clock trees.
 

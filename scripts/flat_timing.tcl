@@ -70,6 +70,28 @@ if {[catch {
     }
     set_propagated_clock [all_clocks]
 
+    # Links between clocks that the mode must time as synchronous
+    #   An entry FROM:TO needs at least one path of this check from clock
+    #   FROM to clock TO, which a false path or a crossing's exception would
+    #   remove.
+    if {[info exists ::env(FLAT_CLOCK_LINKS)]} {
+        foreach link $::env(FLAT_CLOCK_LINKS) {
+            lassign [split $link :] from to
+            set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                -group_path_count 1000 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                error "no $::env(FLAT_CHECK) path from $from to $to is timed"
+            }
+            set worst ""
+            foreach path $paths {
+                set path_slack [get_property $path slack]
+                if {$worst eq "" || $path_slack < $worst} { set worst $path_slack }
+            }
+            puts [format "flat_timing: %s: %d %s paths from %s to %s, worst slack %.1f ps" $label [llength $paths] \
+                $::env(FLAT_CHECK) $from $to $worst]
+        }
+    }
+
     # Report the worst path and its slack
     report_parasitic_annotation
     report_checks -path_delay $side -format full_clock_expanded -digits 1 -fields {fanout cap slew}
