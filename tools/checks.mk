@@ -108,6 +108,10 @@ FLAT_SPEF_tdp_channel = $(FLAT_RUN)/in/tdp_channel_$(FLAT_SPEF_NAME_$(1)).spef
 FLAT_SPEF_dunleer_tdp = $(FLAT_RUN)/in/dunleer_tdp_$(FLAT_SPEF_NAME_$(1)).spef \
 	$(foreach channel,$(FLAT_CHANNELS),$(call FLAT_PARTITION_PATH,$(channel))=$(FLAT_RUN)/in/tdp_channel_$(FLAT_SPEF_NAME_$(1)).spef)
 
+# Chain 31 shifts from ck_core flops through a lockup latch into the ring
+# node's flops, so the shift mode must time that link for setup and hold
+FLAT_SHIFT_LINKS_dunleer_tdp = ck_core:ck_ring
+
 # One session for each mode and corner: setup at the slow corner, hold at the fast
 flat-timing: $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_LIBS,FF)
 	@echo "flat-timing: $(FLAT_LEVEL) in $(FLAT_RUN)"
@@ -124,7 +128,9 @@ flat-timing: $(call FLAT_SEQ_LIBS,SS) $(call FLAT_SEQ_LIBS,FF)
 		case $$corner in slow) libs="$(FLAT_LIBS_slow)"; spef="$(call FLAT_SPEF_$(FLAT_LEVEL),slow)"; check=setup;; \
 			*) libs="$(FLAT_LIBS_fast)"; spef="$(call FLAT_SPEF_$(FLAT_LEVEL),fast)"; check=hold;; esac; \
 		log=$(FLAT_RUN)/$$mode.$$corner.log; \
+		links=""; [ $$mode = shift ] && links="$(FLAT_SHIFT_LINKS_$(FLAT_LEVEL))"; \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_TOP=$(FLAT_MODULE) FLAT_LIBS="$$libs" \
+		FLAT_CLOCK_LINKS="$$links" \
 		FLAT_NETLISTS="$$(ls $(FLAT_RUN)/in/netlist_*.v)" FLAT_SPEF="$$spef" \
 		FLAT_SDC=$(FLAT_CONSTRAINTS).$$mode.sdc \
 		timeout $(CHECK_TIMEOUT) $(FLAT_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
