@@ -320,8 +320,8 @@ HANDOFF_THREADS ?= 2
 HANDOFF_TOP_THREADS ?= 4
 # The top's database takes about 13 GB in each view session.
 HANDOFF_TOP_MEMORY_GB ?= 18
-HANDOFF_RUN_tdp_channel ?= tdp_channel route 3
-HANDOFF_RUN_dunleer_tdp ?= dunleer_tdp route 8
+HANDOFF_RUN_tdp_channel ?= tdp_channel route 4
+HANDOFF_RUN_dunleer_tdp ?= dunleer_tdp route 9
 HANDOFF_CORNER_slow := SS
 HANDOFF_CORNER_typical := TT
 HANDOFF_CORNER_fast := FF

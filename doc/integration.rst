@@ -300,9 +300,8 @@ current goes straight down to M8. The two nets' rows are therefore 5.4 um apart.
 ``scripts/bump_sources.py --pitch 43.2 --every 4 --start VDD=1 --land M8`` prints the same points
 from the quadrant's final DEF.
 
-The quadrant takes 474.6 mW in sign-off's power check of the fourteenth layout: 45.07 mW in
-each partition, 12 mW of it in the SRAMs, and 114.0 mW in the top's own cells (run dunleer_tdp
-route 8).
+The quadrant takes 480.9 mW in sign-off's power check of the fifteenth layout, 45.80 mW of it in
+each partition (runs dunleer_tdp route 9 and tdp_channel route 4).
 
 The specification allows a static drop of 2.5% on each rail. The quadrant spends all of it: 1.0%
 inside each partition from its M6 pins, and 1.5% in the top from the bump points to the partition
@@ -313,8 +312,8 @@ quadrant's budget.
 ==============================  ==========  ========================================  ======================
 part                            budget      measured                                  run
 ==============================  ==========  ========================================  ======================
-partition, from its M6 pins     1.0%        0.73%                                     tdp_channel route 3
-top, bumps to partition pins    1.5%        VDD 1.13%, VSS 1.16%                      dunleer_tdp route 8
+partition, from its M6 pins     1.0%        VDD 0.60%, VSS 0.32%                      tdp_channel route 4
+top, bumps to partition pins    1.5%        VDD 1.25%, VSS 1.25%                      dunleer_tdp route 9
 ==============================  ==========  ========================================  ======================
 
 M6 reservation
@@ -425,12 +424,13 @@ Known limits
   partition's extraction came within 3%, but that layout missed hold at FF by 0.25 ps, so both
   levels are laid out with the kit's values. The top's parasitics in the hand-off are the flow's
   extraction.
-* The top's static drop uses 1.16% of its 1.5% share on VSS and 1.13% on VDD, and the
-  partition's 0.73% of its 1.0%, with the die's bumps at the feed points of the Power section.
-  Bumps placed elsewhere change both figures (run dunleer_tdp route 8).
-* Setup at SS has no slack left at the top (0.0 ps, from `scan_out[15]` of channel 7 to the
-  chain's lockup latch), and hold at FF has +4.9 ps on a `phy_wr_data` input (run dunleer_tdp
-  route 8).
+* The top's static drop uses 1.25% of its 1.5% share on each net, and the partition's 0.60% of
+  its 1.0%, with the die's bumps at the feed points of the Power section. Bumps placed elsewhere
+  change both figures (runs dunleer_tdp route 9 and tdp_channel route 4).
+* The fifteenth layout of the top misses setup at SS by 53.9 ps on 22 internal paths between the
+  spine's logic and the east column's partitions, and hold at FF has +2.5 ps on a `phy_wr_data`
+  input (run dunleer_tdp route 9). The hand-off views and their checks in this document are
+  those of the fourteenth layout, which met setup with 0.0 ps.
 * The kit has one set of extraction rules, so the partition's three parasitics files hold the
   same extraction. They differ in fewer than 100 of their 1.9 million lines, by at most 0.001 fF
   and 1.2 ohm on a segment. The corners differ in their cells, not in their wires.

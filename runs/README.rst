@@ -58,6 +58,10 @@ dunleer_tdp, ECO on OpenRCX    ECO        0.0       0         +4.8       none   
 dunleer_tdp, ECO on OpenRCX    slack      0.0       0         +4.9       none                  n/a    16,570
 dunleer_tdp, wells and bumps   ECO        0.0       0         +4.8       none                  0      16,570
 dunleer_tdp, wells and bumps   sign-off   0.0       0         +4.9       none                  0      16,570
+tdp_channel, M6 off tracks     ECO        +6.1      0         +1.0       none                  0      n/a
+tdp_channel, M6 off tracks     sign-off   +8.7      0         +0.6       none                  0      5,747
+dunleer_tdp, ring and M6       ECO        -53.2     -1,650    +4.0       none                  0      n/a
+dunleer_tdp, ring and M6       sign-off   -53.9     -565      +2.5       none                  0      16,705
 =============================  =========  ========  ========  =========  ====================  =====  ==========
 
 The DRC column counts the router's violations, and in sign-off rows the kit's deck's
@@ -72,7 +76,9 @@ thirteenth (``dunleer_tdp_route_7.rst``), and the rows of the wells and bumps th
 fourteenth, from ``make signoff`` on a clean checkout (``dunleer_tdp_route_8.rst``). The fitted RC rows are the partition's
 attempt of ``tdp_channel_rc_1.rst``, whose sign-off run was stopped after its slack
 check failed; the kit RC row is its rebuild with the kit's values (route 3), whose
-whole run passed twice, on commits abb72cc and 79e0252.
+whole run passed twice, on commits abb72cc and 79e0252. The rows of the M6 supply off the tracks and of the ring
+and M6 layout are the partition and the top of the fifteenth layout, from ``make signoff``
+on a clean checkout of commit 63cdd44 (``tdp_channel_route_4.rst``, ``dunleer_tdp_route_9.rst``).
 
 The records:
 
@@ -115,3 +121,10 @@ The records:
 * ``dunleer_tdp_route_8.rst``: the fourteenth layout's fill for the wells, the
   bump rows on their own M8 straps, and the release run of ``make signoff``
   (``dunleer_tdp.png``, ``dunleer_tdp_signoff.txt``).
+* ``tdp_channel_route_4.rst``: the partition's M6 supply off the reserved tracks,
+  the floorplan check that counts them, the write FIFO's hold window and the
+  partition's whole run (``tdp_channel.png``, ``tdp_channel_signoff.txt``).
+* ``dunleer_tdp_route_9.rst``: the fifteenth layout, with the ring node and log
+  repairs, the shift mode's clocks and stage margins at both levels, and its
+  whole run with the top's setup miss (``dunleer_tdp.png``,
+  ``dunleer_tdp_signoff.txt``).
