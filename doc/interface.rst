@@ -142,9 +142,9 @@ third cycle on, so a master that fills every slot is still served in turn.
 While the core is in reset, the node answers every request with kind 3 and does no access. An
 access that the core has performed is answered with kind 2, also when its answer leaves after a core
 reset starts (the reset then clears what it wrote). Every other access taken before or during a
-core reset, and in the first 2 `ck_ring` cycles after `rst_core_n` rises, is answered with kind 3
-and has no effect. `ck_core` must run during the core reset, because the core side refuses such an
-access in its own clock. During a ring reset,
+core reset, or at the first 2 rising edges of `ck_ring` after `rst_core_n` rises, is answered with
+kind 3 and has no effect, and so may one taken at any of the first 8. `ck_core` must run during
+the core reset, because the core side refuses such an access in its own clock. During a ring reset,
 and for a few `ck_ring` cycles after it while the reset passes its synchronizer, the node takes
 no request and every frame goes on unchanged, so the master retries. A ring reset alone abandons the frame in progress: the core
 side completes the access in flight and its answer is dropped. The node takes no new request until
