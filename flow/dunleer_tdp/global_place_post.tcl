@@ -24,6 +24,7 @@ puts "global_place_post: removed [expr { $buffers_before - [llength [get_cells -
 
 source $::env(TOP_FLOW_DIR)spine_stages.tcl
 source $::env(TOP_FLOW_DIR)phy_repeaters.tcl
+source $::env(TOP_FLOW_DIR)spine_trunks.tcl
 set spine_repeater_pass logic
 source $::env(TOP_FLOW_DIR)spine_repeaters.tcl
 source $::env(TOP_FLOW_DIR)scan_stitch.tcl

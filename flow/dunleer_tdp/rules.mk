@@ -73,7 +73,8 @@ $(TOP_BUILD)/floorplan.sha: FORCE | $(TOP_NETLIST) $(TOP_FLOORPLAN_MK)
 		tapcell.tcl pdn.tcl)
 $(TOP_BUILD)/place.sha: FORCE | $(TOP_BUILD)/partition_timing.sha
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/partition_timing.sha $(addprefix $(TOP_FLOW)/,global_place_pre.tcl global_place_post.tcl \
-		top_logic_region.tcl phy_stage_region.tcl reset_region.tcl spine_stages.tcl phy_repeaters.tcl spine_repeaters.tcl scan_stitch.tcl)
+		top_logic_region.tcl phy_stage_region.tcl reset_region.tcl spine_stages.tcl phy_repeaters.tcl spine_trunks.tcl \
+		spine_repeaters.tcl scan_stitch.tcl config.mk)
 $(TOP_BUILD)/cts.sha: FORCE
 	@$(TOP_STAMP) $@ $(TOP_SDC) $(addprefix $(TOP_FLOW)/,route.mk pre_cts.tcl post_cts.tcl \
 		clock_trunk.tcl clock_balance.tcl hold_cells.tcl)

@@ -33,6 +33,9 @@ if { ![info exists spine_repeater_pass] } {
   set spine_repeater_pass logic
 }
 
+# The logic wires get the trunks' repeater, the scan wires the PHY wires' one
+set spine_cell [expr { $spine_repeater_pass eq "logic" ? $::env(SPINE_REPEATER_CELL) : $repeater_cell }]
+
 set candidates {}
 foreach net [$block getNets] {
   if { $spine_repeater_pass eq "scan" } {
@@ -135,7 +138,7 @@ foreach candidate $candidates {
   foreach distance $distances {
     set point [path_point $from $to $distance $first_axis]
     set name "spine_${spine_repeater_pass}_repeater_${index}_[incr k]_"
-    insert_buffer -net [$current getName] -buffer_cell $repeater_cell -location $point \
+    insert_buffer -net [$current getName] -buffer_cell $spine_cell -location $point \
       -buffer_name $name -net_name "${name}net"
     # The name gets a number appended
     set repeater ""
@@ -162,4 +165,4 @@ foreach candidate $candidates {
   incr index
 }
 puts [format "spine_repeaters: %s pass, %d %s on %d spine wires of %.0f um in all, about %s um apart" \
-  $spine_repeater_pass $inserted $repeater_cell $index $total_length $repeater_pitch]
+  $spine_repeater_pass $inserted $spine_cell $index $total_length $repeater_pitch]
