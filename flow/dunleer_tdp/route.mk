@@ -23,7 +23,8 @@ export HOLD_SLACK_MARGIN = 5
 # Global and detailed routing, M2 to M7
 #   The repair at global routing may also pad hold with the kit's hold
 #   buffers.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)hold_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)pre_global_route.tcl
+export GRT_SETUP_SLACK_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 

@@ -79,7 +79,7 @@ $(TOP_BUILD)/cts.sha: FORCE
 	@$(TOP_STAMP) $@ $(TOP_SDC) $(addprefix $(TOP_FLOW)/,route.mk pre_cts.tcl post_cts.tcl \
 		clock_trunk.tcl clock_balance.tcl hold_cells.tcl)
 $(TOP_BUILD)/grt.sha: FORCE
-	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,route.mk hold_cells.tcl)
+	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,route.mk hold_cells.tcl pre_global_route.tcl)
 $(TOP_BUILD)/eco.sha: FORCE
 	@$(TOP_STAMP) $@ $(addprefix $(TOP_FLOW)/,eco.tcl hold_cells.tcl extract.tcl) $(abspath flow/port_buffers.tcl)
 $(TOP_BUILD)/finish.sha: FORCE
