@@ -321,7 +321,7 @@ HANDOFF_TOP_THREADS ?= 4
 # The top's database takes about 13 GB in each view session.
 HANDOFF_TOP_MEMORY_GB ?= 18
 HANDOFF_RUN_tdp_channel ?= tdp_channel route 4
-HANDOFF_RUN_dunleer_tdp ?= dunleer_tdp route 9
+HANDOFF_RUN_dunleer_tdp ?= dunleer_tdp route 10
 HANDOFF_CORNER_slow := SS
 HANDOFF_CORNER_typical := TT
 HANDOFF_CORNER_fast := FF

@@ -31,9 +31,10 @@ review or a failing test, and its commit names that reason. Changes since the fr
 
 The top's routed setup misses on the spine stages of its far channels (run dunleer_tdp route 1)
 were closed in the layout, with no RTL change: the wires, not the stages, were at fault (buffer
-chains left where placement had last seen them, and small buffers on 1,100 um wires). Run
-dunleer_tdp route 2 gives the spine's long wires a BUFx8 every 120 um, as the PHY wires have,
-and places the read-report registers 30% of the way from the slot sequencer to their partition.
+chains left where placement had last seen them, and small buffers on 1,100 um wires). The
+spine's long wires get a held repeater every 120 um (BUFx8 on the PHY wires, BUFx12f on the logic
+wires), a wire whose loads lie apart along the spine gets a trunk with taps (see "Data flow"),
+and the read-report registers stand 30% of the way from the slot sequencer to their partition.
 
 Data flow
 ---------
@@ -771,8 +772,13 @@ The far PCs stand up to 930 um from their spine end, so their wires must run fas
 placement's 0.8 ps/um (on the upper layers) or their stages must stand nearer to them. Routed
 and extracted, the BUFx8 chain runs at about 0.46 ps/um at SS (55 ps a 120 um step), so the far
 PCs' 930 um take about 430 ps, within the 580 ps; the placement estimate reads 0.76 ps/um for the
-same chain (run dunleer_tdp route 2). The spine's slot, register and report wires get the same
-repeaters. The partition takes its write pins straight into
+same chain (run dunleer_tdp route 2). The spine's slot, register and report wires carry more
+load a step and get BUFx12f at the same pitch: BUFx8 ran there at 0.67 ps/um (run dunleer_tdp
+route 9). A wire whose loads lie apart along the spine, such as the core reset from the die's
+centre to every column or a column's register bus to its two partitions, gets a trunk: its far
+loads are gathered into taps, one buffer for each 60 um stretch and half of the spine, and held
+BUFx12f repeaters at the same pitch carry it past them, east and west of its driver. The resizer
+buffers only the taps' own nets. The partition takes its write pins straight into
 flops and drives its read and credit pins straight from flops. Capture to PHY output becomes 4
 to 6 cycles and the write side uses the credit handshake described under "Write FIFO and credits".
 
