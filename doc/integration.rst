@@ -65,8 +65,8 @@ file that was not built. Netlists, GDS, parasitics and logs are built, never com
      - this guide and "Dunleer-TDP platform"
 
 The manifest names the run that made each layout. The figures in this guide come from the
-partition of run tdp_channel route 3 and the fourteenth layout of the top (run dunleer_tdp route
-8), except where a figure names another run.
+partition of run tdp_channel route 4 and the sixteenth layout of the top (run dunleer_tdp route
+10), except where a figure names another run.
 What the platform copy removes from the kit, and why, is described in "Dunleer-TDP platform".
 
 Each timing model is written in a session of its own, from constraints that set no port driver,
@@ -210,9 +210,8 @@ the 5% late derate, in the functional mode's timing reports of sign-off's run on
 layout. The SS figure is the PHY stage registers' early arrival there (708 ps) with the derate
 turned from early to late, since the reference register itself stands in no reported path. The
 `ck_ring` figures are those of the eighth layout (run dunleer_tdp route 6), and were not taken
-again. The eighth layout's stock tree put `ck_core` at 906.7 ps at SS. The thirteenth and
-fourteenth layouts keep the twelfth layout's clock tree and differ from it only in the timing
-ECO, and their insertion was not measured again.
+again. The eighth layout's stock tree put `ck_core` at 906.7 ps at SS. Later layouts build the
+top's tree with the twelfth layout's scripts, and their insertion was not measured again.
 
 Resets
 ------
@@ -267,14 +266,16 @@ chain passes between clock trees.
 ===================  ================  =====================================================
 chains               flops each        output
 ===================  ================  =====================================================
-0 to 26, 28 to 30    2,683 to 2,695    inverted (an odd number of inversions along the chain)
-27                   2,680             not inverted
-31                   2,210             not inverted
+the 27 others        2,695             inverted (an odd number of inversions along the chain)
+3, 23                2,696             not inverted
+12, 27               2,680             not inverted
+31                   2,213             inverted
 ===================  ================  =====================================================
 
-These figures come from the scan shift check of the fourteenth layout's final netlists, which
-shifted all 85,724 flops of the 32 chains without a mismatch (run dunleer_tdp route 8). A shift of the
-longest chain takes about 27 us at 100 MHz.
+These figures come from the scan shift check of the sixteenth layout's final netlists, which
+shifted all 85,730 flops of the 32 chains without a mismatch (run dunleer_tdp route 10). The
+chains are stitched by location, so their lengths and inversions change from layout to layout.
+A shift of the longest chain takes about 27 us at 100 MHz.
 
 Power
 -----
@@ -300,8 +301,8 @@ current goes straight down to M8. The two nets' rows are therefore 5.4 um apart.
 ``scripts/bump_sources.py --pitch 43.2 --every 4 --start VDD=1 --land M8`` prints the same points
 from the quadrant's final DEF.
 
-The quadrant takes 480.9 mW in sign-off's power check of the fifteenth layout, 45.80 mW of it in
-each partition (runs dunleer_tdp route 9 and tdp_channel route 4).
+The quadrant takes 480.8 mW in sign-off's power check of the sixteenth layout, 45.80 mW of it in
+each partition (runs dunleer_tdp route 10 and tdp_channel route 4).
 
 The specification allows a static drop of 2.5% on each rail. The quadrant spends all of it: 1.0%
 inside each partition from its M6 pins, and 1.5% in the top from the bump points to the partition
@@ -313,7 +314,7 @@ quadrant's budget.
 part                            budget      measured                                  run
 ==============================  ==========  ========================================  ======================
 partition, from its M6 pins     1.0%        VDD 0.60%, VSS 0.32%                      tdp_channel route 4
-top, bumps to partition pins    1.5%        VDD 1.25%, VSS 1.25%                      dunleer_tdp route 9
+top, bumps to partition pins    1.5%        VDD 1.09%, VSS 1.12%                      dunleer_tdp route 10
 ==============================  ==========  ========================================  ======================
 
 M6 reservation
@@ -376,44 +377,45 @@ Each view was compared with the layout that it stands for.
      - result
    * - partition abstract and GDS
      - sign-off's macros check, in which the cut M6 supply pins agree with the partition's GDS
-     - pass, run dunleer_tdp route 8
+     - pass, run dunleer_tdp route 10
    * - partition timing models
      - the hand-off's own check, 30 sampled ports for each kind of arc (setup, hold, late and
        early delay) timed by OpenSTA on the routed netlist and the corner's parasitics
-     - pass at SS, TT and FF on the layout of run tdp_channel route 3, ``checks/``
+     - pass at SS, TT and FF on the layout of run tdp_channel route 4, ``checks/``
    * - partition view sessions
      - one session per corner, reading that corner's libraries only, from constraints with no
        port driver
      - pass, ``checks/``
    * - partition parasitics
      - the flow's routed extraction
-     - the FF file is identical but for its date line
+     - the FF file is identical to it, run tdp_channel route 4
    * - partition netlist
      - equivalence with the RTL and scan shift of every chain
-     - pass, run tdp_channel route 3
+     - pass, run tdp_channel route 4
    * - top netlist
      - equivalence with the RTL, and scan shift of every chain
-     - pass, run dunleer_tdp route 8
+     - pass, run dunleer_tdp route 10
    * - top netlist
      - flat timing of both levels' netlists and parasitics
-     - setup 0.0 ps at SS, hold +4.9 ps at FF, shift mode +319.4 ps and +4.9 ps, run
-       dunleer_tdp route 8
+     - setup 0.0 ps at SS (a lockup latch that borrows; +11.4 ps on registers), hold
+       +6.6 ps at FF, shift mode setup +780.1 ps, run dunleer_tdp route 10
    * - top timing models
      - the hand-off's own checks, as for the partition, on the top's routed netlist and
        parasitics, with the reset and scan ports left out
-     - pass at SS, TT and FF on the fourteenth layout (run dunleer_tdp route 8), ``checks/``
+     - pass at SS, TT and FF on the sixteenth layout (run dunleer_tdp route 10), ``checks/``
    * - top view sessions
      - as for the partition
      - pass, ``checks/``
 
 The timing model check takes the view's value at clock and data slews of 0 and 40 ps, and at
 each output's own load. It fails when a value promises more than 1 ps beyond the routed timing,
-or asks more than 15 ps beyond it. On the partition's models 473 to 474 of 480 values per corner
-agree within 1 ps. The rest, mostly on `slot_wr_pop[1]` setup, ask up to 11.1 ps
-more than OpenSTA gives at SS (6.3 ps at TT, 5.3 ps at FF). The slowest of these paths passes an
-AO33 cell with two inputs on one net, a case where the layout's timer and OpenSTA are known to
-differ. On the quadrant's models every value lies within 1.4 ps of OpenSTA's, with 393, 367 and 420 of
-480 within 1 ps at SS, TT and FF (run dunleer_tdp route 8).
+or asks more than 15 ps beyond it. On the partition's models 474 of 480 values per corner agree
+within 1 ps. The rest ask more than OpenSTA gives: `slot_wr_pop[1]` setup up to 8.9 ps at SS
+(6.3 ps at TT, 5.0 ps at FF) and `reg_addr[0]` hold up to 5.3 ps (3.2 ps, 2.1 ps). The slowest of
+the `slot_wr_pop[1]` paths passes an AO33 cell with two inputs on one net, a case where the
+layout's timer and OpenSTA are known to differ. On the quadrant's models every value lies within
+1.5 ps of OpenSTA's, with 410, 371 and 404 of 480 within 1 ps at SS, TT and FF (runs tdp_channel
+route 4 and dunleer_tdp route 10).
 
 Known limits
 ------------
@@ -424,13 +426,11 @@ Known limits
   partition's extraction came within 3%, but that layout missed hold at FF by 0.25 ps, so both
   levels are laid out with the kit's values. The top's parasitics in the hand-off are the flow's
   extraction.
-* The top's static drop uses 1.25% of its 1.5% share on each net, and the partition's 0.60% of
-  its 1.0%, with the die's bumps at the feed points of the Power section. Bumps placed elsewhere
-  change both figures (runs dunleer_tdp route 9 and tdp_channel route 4).
-* The fifteenth layout of the top misses setup at SS by 53.9 ps on 22 internal paths between the
-  spine's logic and the east column's partitions, and hold at FF has +2.5 ps on a `phy_wr_data`
-  input (run dunleer_tdp route 9). The hand-off views and their checks in this document are
-  those of the fourteenth layout, which met setup with 0.0 ps.
+* The top's static drop uses 1.09% (VDD) and 1.12% (VSS) of its 1.5% share, and the partition's
+  0.60% of its 1.0%, with the die's bumps at the feed points of the Power section. Bumps placed
+  elsewhere change both figures (runs dunleer_tdp route 10 and tdp_channel route 4).
+* The top keeps +11.4 ps of setup at SS on its worst register path and +6.6 ps of hold at FF,
+  the partition +8.7 ps and +0.6 ps (runs dunleer_tdp route 10 and tdp_channel route 4).
 * The kit has one set of extraction rules, so the partition's three parasitics files hold the
   same extraction. They differ in fewer than 100 of their 1.9 million lines, by at most 0.001 fF
   and 1.2 ohm on a segment. The corners differ in their cells, not in their wires.

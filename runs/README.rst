@@ -62,6 +62,10 @@ tdp_channel, M6 off tracks     ECO        +6.1      0         +1.0       none   
 tdp_channel, M6 off tracks     sign-off   +8.7      0         +0.6       none                  0      5,747
 dunleer_tdp, ring and M6       ECO        -53.2     -1,650    +4.0       none                  0      n/a
 dunleer_tdp, ring and M6       sign-off   -53.9     -565      +2.5       none                  0      16,705
+dunleer_tdp, spine trunks      ECO        0.0       0         +6.7       none                  0      n/a
+dunleer_tdp, spine trunks      slack      +12.6     0         +6.7       none                  n/a    n/a
+dunleer_tdp, margin at GRT     ECO        0.0       0         +6.6       none                  0      n/a
+dunleer_tdp, margin at GRT     sign-off   +11.4     0         +6.6       none                  0      17,237
 =============================  =========  ========  ========  =========  ====================  =====  ==========
 
 The DRC column counts the router's violations, and in sign-off rows the kit's deck's
@@ -79,6 +83,11 @@ check failed; the kit RC row is its rebuild with the kit's values (route 3), who
 whole run passed twice, on commits abb72cc and 79e0252. The rows of the M6 supply off the tracks and of the ring
 and M6 layout are the partition and the top of the fifteenth layout, from ``make signoff``
 on a clean checkout of commit 63cdd44 (``tdp_channel_route_4.rst``, ``dunleer_tdp_route_9.rst``).
+The rows of the spine trunks and of the margin at global route are the top's sixteenth layout
+without and with that margin; the ECO rows time column 3's register-bus captures with 70 ps more
+uncertainty, and the sign-off rows give the worst register path, since a scan lockup latch reads
+0.0 ps as it borrows. Its sign-off row comes from ``make signoff`` on a clean checkout of commit
+4a5e242 (``dunleer_tdp_route_10.rst``).
 
 The records:
 
@@ -116,6 +125,9 @@ The records:
 * ``dunleer_tdp_route_7.rst``: the top's clock trunk, hold cells and fill (the
   eleventh and twelfth layouts), the twelfth layout's whole run and setup
   miss, and the thirteenth layout's ECO on sign-off's extraction.
+* ``dunleer_tdp_route_10.rst``: the spine trunks and BUFx12f spine repeaters that
+  met setup at SS again, the setup margin at global route that keeps the stage
+  margins, the whole sign-off run of both levels and the hand-off.
 * ``dunleer_tdp_runtime.rst``: what each check of the top's whole run takes
   and what in the design drives it.
 * ``dunleer_tdp_route_8.rst``: the fourteenth layout's fill for the wells, the

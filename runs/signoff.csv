@@ -2,19 +2,19 @@ name,figure,value
 dunleer_tdp,bench_cycles,3084
 dunleer_tdp,bench_read_tbps,4.506
 dunleer_tdp,bench_write_tbps,4.506
-dunleer_tdp,cell_area_um2,16705.5
+dunleer_tdp,cell_area_um2,17237.3
 dunleer_tdp,core_area_um2,373849
 dunleer_tdp,die_area_um2,981396
 dunleer_tdp,excepted_endpoints,325
 dunleer_tdp,exceptions,16
-dunleer_tdp,hold_slack_ns,0.002514
+dunleer_tdp,hold_slack_ns,0.006608
 dunleer_tdp,max_delays_ns,0.909
 dunleer_tdp,period_ns,0.909
-dunleer_tdp,power_mw,480.887
-dunleer_tdp,setup_slack_ns,-0.053911
+dunleer_tdp,power_mw,480.845
+dunleer_tdp,setup_slack_ns,0
 dunleer_tdp,synth_cells,30596
 dunleer_tdp,timed_endpoints,96227
-dunleer_tdp,wire_length_um,4.34025e+06
+dunleer_tdp,wire_length_um,4.34261e+06
 tdp_channel,bench_cycles,3084
 tdp_channel,bench_read_tbps,4.506
 tdp_channel,bench_write_tbps,4.506
