@@ -1718,6 +1718,20 @@ module tdp_tb;
     check_counters(16'h00F1);
     drain_log(1'b0);
 
+    // Core reset in mid-traffic with reads of align 0 on every PC (ALIGN reads 0 after the
+    // reset above), so that the read realignment holds a beat in each of its hold stages when
+    // the reset arrives; none of those beats may leave after the reset
+    gen_on = 1'b1;
+    wait_cycles(60 + random_below(20));
+    #(period_ns * 0.7);
+    rst_core_n = 1'b0;
+    wait_cycles(20);
+    #(period_ns * 0.47);
+    rst_core_n = 1'b1;
+    wait_ready();
+    wait_cycles(40);
+    quiet(40);
+
     // Reset during the power-up lane test, then traffic again
     gen_on = 1'b1;
     rst_core_n = 1'b0;
