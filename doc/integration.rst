@@ -219,10 +219,10 @@ Resets
 `rst_core_n` and `rst_ring_n` are active low and asynchronous to both clocks. Each passes a
 two-flop synchronizer in its own clock domain, and every flop takes a synchronous reset, so both
 clocks must run while their reset is low. Hold `rst_core_n` low for at least 16 `ck_core` cycles
-and `rst_ring_n` for at least 4 `ck_ring` cycles. The time that the ready outputs take to fall, and
-the cycles after the release in which you must send no command, are given in "Dunleer-TDP
-interface", section "Commands during reset and lane test". `scan_mode` high holds every internal
-reset inactive.
+and `rst_ring_n` for at least 4 `ck_ring` cycles. The time that `cmd_ready`, `phy_wr_ready` and
+`phy_rd_valid` take to fall, and the cycles after the release in which you must send no command,
+are given in "Dunleer-TDP interface", section "Commands during reset and lane test". `scan_mode`
+high holds every internal reset inactive.
 
 Either domain can be reset alone, as the table shows (Dunleer-TDP plan, section "Resets").
 

@@ -62,7 +62,8 @@ Reads
 Every taken read returns exactly 15 cycles after its command: `phy_rd_valid` is high in cycle
 t + 15 with `phy_rd_data` and `phy_rd_poison`. Reads therefore leave in command order whatever their
 SIDs. The far die drives the read lanes of the slot in cycle s. `phy_rd_data` keeps its last value
-while `phy_rd_valid` is low, and `phy_rd_poison` is low then.
+while `phy_rd_valid` is low, and `phy_rd_poison` is low then, except in the first 6 `ck_core`
+cycles after `rst_core_n` falls, when a beat that the reset cuts can still change them.
 
 `phy_rd_poison` is high when any of the four code words is uncorrectable, or when the slot was booked
 twice (below). A single-bit error in any word, in any lane including parity and spare, is corrected.
@@ -102,15 +103,15 @@ Commands during reset and lane test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 `rst_core_n` must be held low for at least 16 `ck_core` cycles and `rst_ring_n` for at least 4
-`ck_ring` cycles. `cmd_ready` and `phy_wr_ready` are low within 6 `ck_core` cycles of `rst_core_n`
-falling. Send no command in the first 4 `ck_core` cycles after `rst_core_n` rises. The release
-takes up to 4 cycles to reach every flop, and a command in those cycles may or may not be counted
-in IGNORED and numbered. Every register reads 0 after reset except ID, and CONTROL during the lane
-test that follows. `cmd_ready` is low during a core reset and while the lane test runs. A write
-command sent while the lane test runs is ignored, but it still takes its command number and its
-entry is retired, and the PHY sends its beat as for any write command, which is then discarded.
-Beats that belong to commands sent before or during a core reset must not be sent after it: the
-PHY drops them. The core reset clears every entry.
+`ck_ring` cycles. `cmd_ready`, `phy_wr_ready` and `phy_rd_valid` are low within 6 `ck_core` cycles
+of `rst_core_n` falling. Send no command in the first 4 `ck_core` cycles after `rst_core_n` rises.
+The release takes up to 4 cycles to reach every flop, and a command in those cycles may or may not
+be counted in IGNORED and numbered. Every register reads 0 after reset except ID, and CONTROL during
+the lane test that follows. `cmd_ready` is low during a core reset and while the lane test runs. A
+write command sent while the lane test runs is ignored, but it still takes its command number and
+its entry is retired, and the PHY sends its beat as for any write command, which is then discarded.
+Beats that belong to commands sent before or during a core reset must not be sent after it: the PHY
+drops them. The core reset clears every entry.
 
 Register ring
 -------------
@@ -306,7 +307,8 @@ port               dir  width  use
 The PHY data, read valid and poison pins carry the complement of the top port's value, because
 the top's port registers drive and take them from the flops' inverted outputs. `err_*` are low and
 `phy_rd_poison_n` is high while `phy_rd_valid_n` is high. `phy_rd_data_n` keeps its last value
-between beats.
+between beats, except at the first edge at which `rst_n` is low, when it can take a beat that the
+reset cuts.
 
 The top registers every PHY port once at the spine end. A beat accepted at the top port in cycle a
 is pushed to the partition in cycle a + 1. The top's `phy_wr_ready` in cycle a is the partition's
